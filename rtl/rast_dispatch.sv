@@ -469,12 +469,14 @@ module rast_dispatch
 
   // The pending table was sampled when this band's BAND beat was accepted, so
   // a write after the TLAST of a frame's last band reaches only the next
-  // frame, however long that band waits here.
+  // frame, however long that band waits here. The gate also opens while
+  // rst_n is low, since a reset held low from power-up has no falling edge
+  // and the table's flops would otherwise keep their start-up values.
   assign table_copy = band_take & band_first;
 
   rast_clk_gate u_table_gate (
     .clk         (clk),
-    .enable      (table_copy),
+    .enable      (~rst_n | table_copy),
     .test_enable (test_mode),
     .gclk        (table_clk)
   );

@@ -141,14 +141,16 @@ module rast_regs
   // ---------------------------------------------------------------------------
 
   // One clock gate a word replaces the hold muxes of 512 flops that change
-  // only when software writes them.
+  // only when software writes them. The gates also open while rst_n is low,
+  // because a reset held low from power-up has no falling edge, and in
+  // simulation the flops would keep their start-up values until written.
   for (genvar i = 0; i < 16; i++) begin : g_paint
     logic        paint_clk;
     logic [31:0] paint_word;
 
     rast_clk_gate u_paint_gate (
       .clk         (clk),
-      .enable      (write & paint_hit & (paint_index == 4'(i))),
+      .enable      (~rst_n | (write & paint_hit & (paint_index == 4'(i)))),
       .test_enable (test_mode),
       .gclk        (paint_clk)
     );
@@ -171,10 +173,11 @@ module rast_regs
 
   // The staged table is sampled one cycle after a first-band BAND beat is
   // accepted and held until the dispatcher takes that band. One copy is
-  // enough because no beat of the next packet is accepted before then.
+  // enough because no beat of the next packet is accepted before then. The
+  // gate opens in reset for the same reason as the staged table's.
   rast_clk_gate u_pending_gate (
     .clk         (clk),
-    .enable      (frame_opened),
+    .enable      (~rst_n | frame_opened),
     .test_enable (test_mode),
     .gclk        (pending_clk)
   );
