@@ -5,6 +5,10 @@
 include = "signoff/rast_top.limits.toml"
 design  = "designs/rast_top.json"
 
+# Extraction, the decks and gate-level simulation read 14 mm2 and some
+# 150,000 instances here, against the lane's 0.85 mm2
+patience = 3
+
 # ------------------------------------------------------------------------------
 # Built files
 # ------------------------------------------------------------------------------

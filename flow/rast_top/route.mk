@@ -28,7 +28,8 @@ MACRO_FAST_LIBS    = $(SRAM_LIB) $(PLL_FAST_LIB) $(LANE_VIEW_FAST_LIB)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                   -root_buf sky130_fd_sc_hd__clkbuf_16 \
                   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-export PRE_CTS_TCL = $(FLOW_DIR)/scripts/top_clock_trunk.tcl
+export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/top_clock_trunk.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_clock_balance.tcl
 
 # ------------------------------------------------------------------------------
 # Global route
