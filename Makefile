@@ -22,7 +22,7 @@ TOP_RESULTS = $(ORFS_WORK)/results/sky130hd/rast_top/base
 FLOW_CONFIG = $(FLOW_DIR)/sources.mk $(FLOW_DIR)/common.mk
 HOOKS       = $(FLOW_DIR)/scripts
 
-.PHONY: all place ci-place views sdc pictures check-floorplan placed-timing clean \
+.PHONY: all place ci-place views sdc pictures pictures-final check-floorplan placed-timing clean \
         lane-synth lane-floorplan lane-place lane-cts lane-abstract \
         lane-global-route lane-route lane-final \
         lane-views top-synth top-floorplan top-place \
@@ -238,6 +238,12 @@ pictures: place
 	$(PYTHON_EXE) scripts/render_layout.py $(LANE_RESULTS)/3_place.odb runs/rast_lane_placed.png \
 	  --width 1000
 	$(PYTHON_EXE) scripts/render_layout.py $(TOP_RESULTS)/3_place.odb runs/rast_top_placed.png \
+	  --lef $(SRAM_LEF) $(PLL_LEF) $(LANE_LEF)
+
+pictures-final: final
+	$(PYTHON_EXE) scripts/render_layout.py $(LANE_RESULTS)/6_final.odb runs/rast_lane_routed.png \
+	  --width 1000
+	$(PYTHON_EXE) scripts/render_layout.py $(TOP_RESULTS)/6_final.odb runs/rast_top_routed.png \
 	  --lef $(SRAM_LEF) $(PLL_LEF) $(LANE_LEF)
 
 placed-timing: place

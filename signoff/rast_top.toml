@@ -188,7 +188,49 @@ reason = "clk_pix reset state read by the APB side, two flops in the pclk domain
 # Scan
 # ------------------------------------------------------------------------------
 
+# The stitched chains end at the lanes' scan_in pins, which the RTL ties
+# low. In functional mode scan_en holds every lane flop on its D input, so
+# the comparison holds those pins at the RTL's 0 too.
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
-reason = "scan chains are stitched after synthesis; the RTL ties scan_out low"
+reason = "scan chains are stitched after synthesis; the RTL ties scan_out and the lanes' scan_in low"
+
+[inserted.hold]
+scan_en              = 0
+test_mode            = 0
+"u_lane0/scan_in[0]" = 0
+"u_lane0/scan_in[1]" = 0
+"u_lane1/scan_in[0]" = 0
+"u_lane1/scan_in[1]" = 0
+"u_lane2/scan_in[0]" = 0
+"u_lane2/scan_in[1]" = 0
+"u_lane3/scan_in[0]" = 0
+"u_lane3/scan_in[1]" = 0
+
+# ------------------------------------------------------------------------------
+# Listed structures
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from the pclk registers to the clk_pix registers"
+
+# The slave starts a transfer at its first selected cycle, the setup phase,
+# and raises PREADY from a register, so never before the access phase
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "transfers start in the setup phase and PREADY is registered, so PENABLE carries nothing new"
+
+# ------------------------------------------------------------------------------
+# Registers that synthesis restructured
+# ------------------------------------------------------------------------------
+
+# Synthesis turns these unpacked arrays into memories with wider words and
+# maps them back to flops under the words' names: the binner's 16 windings
+# become four 40-bit words (winding[g][10i+b] holds winding[4g+i][b]), and
+# the sorter's four 7-bit queue entries two 14-bit words.
+[[retimed]]
+registers = ["u_binner.winding*", "u_binner.u_sort.queue_first*", "u_binner.u_sort.queue_last*"]
+reason    = "synthesis packs the unpacked arrays into wider memory words, so their flops carry the words' names"
