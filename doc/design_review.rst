@@ -58,12 +58,15 @@ runs are named by their plusargs (for example ``test=workload``).
           to 0                                                    the windings are 10-bit and never saturate      windings of up to 256 reached
    =====  ============================================  ========  ==============================================  =============================================
 
-The scan shift simulation of R8 and the flat insertion, skew and exit-port
-script of R11 exist (scripts/scan_shift.sh, scripts/flat_timing.sh), and
-their results on the final netlists are given in the README with the run
-that made them. R10 is covered by run lane_abc_speed (placed WNS
--0.32 ns, 0.00 ns after the lane's tree) and R12 by the sizing record and
-runs lane_abc_speed and top_elevation_register.
+The scan shift simulation of R8 shifted random data through all eight
+chains of the final netlists of both levels, with the PLL enable held low
+(run top_routed_pass). The flat insertion, skew and exit-port script of R11
+ran on the same netlists with extracted parasitics at ss and misses the
+budgets: the lanes' own trees give 3.65 to 3.99 ns against 2.0 ns (2.5 ns
+through a gate), and the top reaches the lane pins at 3.90 to 4.27 ns
+against 3.0 ns (README, Table 1). R10 is covered by run lane_abc_speed
+(placed WNS -0.32 ns, 0.00 ns after the lane's tree) and R12 by the sizing
+record and runs lane_abc_speed and top_elevation_register.
 
 2 Later findings
 ================

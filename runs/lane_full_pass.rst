@@ -72,5 +72,20 @@ lane's bench simulates around the lane netlist. The lane's own tree gives
 2.08 to 3.26 ns of insertion at ss in its routed view, against the budget of
 2.0 ns (2.5 ns through a clock gate), and 1.18 ns of skew.
 
+Second sign-off run
+-------------------
+
+The same layout was judged again whole, with ``--record``, on the RTL of
+commit 24f8acb, in which the top's paint, pending and active table clock
+gates open while rst_n is low. Gate-level simulation now passes every run
+from every start, and the verdict is OPEN with only the two clock figures,
+which stand in signoff/pending::
+
+   PASS  gatesim      passes from seed1, seed2, seed3, ones
+   SIGNOFF OPEN rast_lane (not signed off): 26 passed; open: clocks
+
+The other figures equal those of Table 1. The run took about 20 minutes at
+6 threads.
+
 .. image:: rast_lane_routed.png
    :alt: Routed lane
