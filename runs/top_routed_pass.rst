@@ -53,19 +53,27 @@ Sign-off
 
 ``signoff run signoff/rast_top.toml --record`` then ran whole, in func,
 shift and capture at every corner, at 8 threads with patience 3, on the
-lane's whole run of the same RTL. Table 1 gives its result.
+lane's whole run of the same RTL. It took 97 minutes, and the KLayout deck
+ran for about 80 of them beside the other checks. Table 1 gives its result.
 
 .. table:: Table 1 Top sign-off, run top_routed_pass
 
    ===================  ==========================================================
    Check                Result
    ===================  ==========================================================
-   bench, coverage      17 of 17 runs; coverage passes
+   bench, coverage      17 of 17 runs; 98.3% of lines, 97.1% of branches
    gatesim              24 of 24 runs on the synthesised and final netlists
    mutants              27 of 30 caught; survivors 4, 8 and 22 as before
    lvs, routing         pass; the lanes, the SRAMs and the PLL as black boxes
    crossings, sdc       pass in every mode
-   grid, ir, power      pass
+   grid, ir, power      pass; VDD 0.067%, VSS 0.071%, VDDA 0.030% (limit 2%);
+                        315.3 mW at tt on the workload with the four lanes
+   drc                  fail: 40 markers of m5.1 and 10 of m5.2, all at the
+                        east ends of the ten VDDA met5 straps over the PLL
+   electrical           fail: slew up to 3.46 ns on 2,295 pins at ss, SRAM
+                        dout1 load up to 46.1 fF against 27.6 fF on 28 pins,
+                        nine scan ports without a port buffer
+   levels               open: the lane's run is OPEN
    structure            fail: the lockup latch and apb_penable were not listed
    equiv, rtl           fail: the lanes' stitched scan_in pins against the
                         RTL's ties; in rtl also the arrays that synthesis packs
@@ -121,6 +129,7 @@ both whole runs and every corner's SPEF of both levels:
                                   2.83 ns (0.7), clk_pix_out 8.44 ns (1.2)
    scan shift            pass     eight chains of 5,394 to 5,396 flops, random data
    reset check           pass     control outputs known 400 cycles after reset
+   summed IR drop        pass     VDD 0.075%, VSS 0.080% (limit 3%), VDDA 0.030% (2%)
    ====================  =======  ==================================================
 
 Flat timing reads the lanes as netlists with their own SPEF, where the

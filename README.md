@@ -30,8 +30,10 @@ of commit 2c4366b (top) and b890009 (lane), in runs `lane_full_pass` and
 - `rast_top`: SIGNOFF FAIL. Three checks (structure, equiv, rtl) failed on
   faults of the sign-off configuration, which were mended after the run and
   pass in a partial run of those three checks (`top_config`). The rest that
-  failed are antenna (one net), slack and clocks, listed with their figures
-  in `signoff/pending` for the next whole run, which has not been made.
+  failed are antenna (one net), drc (50 markers at the VDDA straps' ends),
+  slack, clocks and electrical, listed with their figures in
+  `signoff/pending` for the next whole run, which has not been made. The
+  levels check is open only because the lane's run is OPEN.
 
 The RTL is ready to freeze: the last change (commit 24f8acb) opens three
 clock gates in reset, for the gate-level fault of run `lane_full_pass`, and
@@ -52,15 +54,15 @@ Table 1 gives the targets against the results. Each figure names its run.
 | Throughput | at most 64.2 cycles a pair | 64.0 | bench `test=workload` |
 | Lane cells | 37,000 planned | 27,079 at synthesis, 31,676 placed with taps and tree | `lane_full_pass` |
 | Top cells | 28,000 planned | 40,617 routed (4,029 of them diodes), besides 13 macros and 105,767 taps | `top_routed_pass` |
-| Coverage | 90% of lines and branches | lane 100% and 99.3%; top passes the command's coverage check | `lane_full_pass`, `top_routed_pass` |
+| Coverage | 90% of lines and branches | lane 100% and 99.3%, top 98.3% and 97.1% | `lane_full_pass`, `top_routed_pass` |
 | Mutants | 85% caught, 70% in control logic | lane 28 of 30, top 27 of 30; 20 of 20 each | `runs/mutants.rst`, `top_routed_pass` |
 | Clock insertion | PLL pin to every flop and SRAM at most 5.5 ns | latest sink 9.26 ns, earliest 6.42 ns at ss, flat with extracted parasitics (`scripts/flat_timing.sh --clock-tree`) | `top_routed_pass` |
 | Lane insertion (R11) | 2.0 ns, 2.5 ns through a gate | 3.65 to 3.86 ns ungated, 3.77 to 3.99 ns gated, counted from the top's last clock buffer; top to lane pin 3.90 to 4.27 ns against 3.0 ns | `top_routed_pass` |
 | Skew, clk_pix_out | 0.7 ns, 1.2 ns | skew 2.83 ns, clk_pix_out 8.44 ns | `top_routed_pass` |
-| Router, antenna, DRC, LVS | clean | lane: clean. Top: router 0 violations, LVS clean, one antenna net (ref_clk, ratio 719 against 400); the KLayout deck was still running on the top when this table was written | `lane_full_pass`, `top_routed_pass` |
-| IR drop | VDD and VSS 3% over both levels (top 2%, lane 1%), VDDA 2% | lane 0.008% VDD, 0.009% VSS; top passes the command's ir check | `lane_full_pass`, `top_routed_pass` |
+| Router, antenna, DRC, LVS | clean | lane: clean. Top: router 0 violations, LVS clean, one antenna net (ref_clk, ratio 719 against 400), 50 markers of m5.1 and m5.2 at the east ends of the VDDA met5 straps over the PLL | `lane_full_pass`, `top_routed_pass` |
+| IR drop | VDD and VSS 3% over both levels (top 2%, lane 1%), VDDA 2% | summed over both levels: VDD 0.075%, VSS 0.080%, VDDA 0.030% (top 0.067%, 0.071% and 0.030%; lane 0.008% and 0.009%) | `lane_full_pass`, `top_routed_pass` |
 | Scan | eight chains, lockup latch, shift simulation | eight chains of 5,394 to 5,396 flops through both levels, one lockup latch; random data shifted through all eight on the final netlists of both levels | `top_routed_pass` |
-| Power | none given | lane 33.8 mW at tt on the workload | `lane_full_pass` |
+| Power | none given | lane 33.8 mW, top 315.3 mW with the four lanes, at tt on the workload | `lane_full_pass`, `top_routed_pass` |
 
 ## Closed and open
 
@@ -84,8 +86,8 @@ Closed:
   final databases and netlists of both levels: floorplan and utilisation
   (pass at both levels), flat timing with every corner's SPEF (fail, see
   Table 1), the clock budgets (fail, see Table 1), the scan shift
-  simulation (pass) and the four-state reset check (pass). The summed IR
-  drop (`scripts/ir_sum.py`) is given in `runs/top_routed_pass.rst`.
+  simulation (pass), the four-state reset check (pass) and the summed IR
+  drop (`scripts/ir_sum.py`, pass).
 
 Open:
 
@@ -109,7 +111,11 @@ Open:
 - The top's clock port skew (1.32 ns at ss against 0.5 ns, the dispatcher's
   gated paint table) and clock pin slew (560 ps at tt on 7 pins), and the
   lane's (0.337 ns against 0.3 ns; 280 ps on 5 pins).
-- The ref_clk antenna violation at the PLL pin.
+- The ref_clk antenna violation at the PLL pin, and the m5.1 and m5.2
+  markers where the VDDA straps end over the PLL's VDDA pin.
+- Slew (up to 3.46 ns on 2,295 pins at ss) and SRAM output load (up to
+  46 fF against 27.6 fF on 28 pins) after routing, for the same ECO's
+  repair, and nine scan ports without a port buffer.
 - Mutant survivors: top 4, 8 and 22, lane 0 and 14 (`runs/mutants.rst`).
 
 ## Known weaknesses
