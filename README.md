@@ -22,7 +22,9 @@ The design is **not signed off**. Both levels have been taken from the RTL
 to GDS and through a whole sign-off run in func, shift and capture at every
 corner. The figures below come from the RTL of commit 24f8acb with the flow
 of commit 2c4366b (top) and b890009 (lane), in runs `lane_full_pass` and
-`top_routed_pass` (`runs/`).
+`top_routed_pass` (`runs/`). The lane's layout was built from commit
+2531ec4, whose lane files equal those of 24f8acb, and its second whole run
+was made on 24f8acb.
 
 - `rast_lane`: SIGNOFF OPEN. Every check passes but two clock figures, the
   port skew at ss and the clock pin slew at tt, which stand in
