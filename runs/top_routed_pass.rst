@@ -136,7 +136,10 @@ Flat timing reads the lanes as netlists with their own SPEF, where the
 command reads their timing views; the difference between the two setup
 figures was not traced. clk_pix_out arrives at 8.44 ns because top_clock_trunk.tcl sent its
 output buffer (u_clkrst/_16_) to the register branch with the registers, so
-it is driven from a leaf at the west edge. The buffer belongs on the root.
+it is driven from a leaf at the west edge. The buffer belongs on the root:
+the script now keeps it there, which a trial of the tree stage on this
+placement showed (FLW-0939, the mux driving the two branch roots and the
+clk_pix_out buffer), but no routed pass has run with the change.
 
 .. image:: rast_top_routed.png
    :alt: Routed top level

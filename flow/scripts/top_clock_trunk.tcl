@@ -24,9 +24,37 @@ set lane_pins {}
 set register_pins {}
 set root_loads [get_pins -of_objects [get_nets -of_objects [get_pins u_clkrst/u_clk_pix_mux/u_cell/X]] \
                   -filter "direction == input"]
+
+# The buffers from the root to clk_pix_out. Sent to the register branch with
+# the registers, they took clk_pix_out to a leaf at the west edge, 8.4 ns
+# after the PLL pin (run top_routed_pass).
+set exit_cells {}
+set exit_net [[$block findBTerm clk_pix_out] getNet]
+while { $exit_net != "NULL" } {
+  set driver "NULL"
+  foreach iterm [$exit_net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver == "NULL" || [$driver getName] == "u_clkrst/u_clk_pix_mux/u_cell" } {
+    break
+  }
+  lappend exit_cells [$driver getName]
+  set exit_net "NULL"
+  foreach iterm [$driver getITerms] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      set exit_net [$iterm getNet]
+    }
+  }
+}
+
 foreach pin $root_loads {
-  if { [get_property [get_cells -of_objects $pin] ref_name] == "rast_lane" } {
+  set cell [get_cells -of_objects $pin]
+  if { [get_property $cell ref_name] == "rast_lane" } {
     lappend lane_pins $pin
+  } elseif { [lsearch -exact $exit_cells [get_full_name $cell]] >= 0 } {
+    utl::info FLW 939 "clk_pix_out stays on the root through [get_full_name $cell]"
   } else {
     lappend register_pins $pin
   }
@@ -46,8 +74,8 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net [get_nets -of_objects [g
 # The root keeps the two branch buffers and clk_pix_out
 set left [llength [get_pins -of_objects [get_nets -of_objects [get_pins u_clkrst/u_clk_pix_mux/u_cell/X]] \
                      -filter "direction == input"]]
-if { $left != 2 } {
-  utl::error FLW 936 "clk_pix root keeps $left cell inputs, not the two branch buffers"
+if { $left != 3 } {
+  utl::error FLW 936 "clk_pix root keeps $left cell inputs, not the two branch buffers and clk_pix_out"
 }
 
 # Nets that get a tree

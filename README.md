@@ -109,7 +109,10 @@ Open:
   trees add 3.7 to 4.0 ns; clk_pix_out is driven from a leaf of the
   register branch, because top_clock_trunk.tcl moved its buffer there with
   the registers. The register branch wants a trunk of its own placed from
-  the PLL, and the clk_pix_out buffer belongs on the root.
+  the PLL. The flow after commit af62fae keeps the clk_pix_out buffers on
+  the root (mux, buf_4 and port buffer within 50 um of each other in a
+  trial of the tree stage on this placement), but no routed pass has run
+  with it yet.
 - The top's clock port skew (1.32 ns at ss against 0.5 ns, the dispatcher's
   gated paint table) and clock pin slew (560 ps at tt on 7 pins), and the
   lane's (0.337 ns against 0.3 ns; 280 ps on 5 pins).
