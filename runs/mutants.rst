@@ -12,7 +12,9 @@ Mutant runs and survivors
 ``signoff run --only mutants`` draws 30 mutants over all modules and 20 more
 in control logic at each level. Table 1 gives the last runs of each level,
 on the RTL of commit 2531ec4 (10-bit windings, stream resynchronisation and
-the staged paint table) with the cases of commit 7ff76ed.
+the staged paint table) with the cases of commit 7ff76ed. The whole runs
+lane_full_pass (second run) and top_routed_pass on the RTL of commit
+24f8acb drew the same mutants and gave the same counts and survivors.
 
 .. table:: Table 1 Mutant runs
 
