@@ -8,7 +8,8 @@ import sys
 
 import odb
 
-BUFFER_MASTER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal)")
+BUFFER_MASTER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)")
+DIODE_MASTER = re.compile(r"__diode")
 LOCKUP_MASTER = re.compile(r"__dlxtn")
 SCAN_PORT = re.compile(r"scan_(in|out)\[(\d+)\]")
 
@@ -144,6 +145,44 @@ for index in sorted(inputs):
         print(f"chain {index}: {length} flops ({own} in {block.getName()})")
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Each scan port must meet exactly one buffer and nothing else, and an output
+# must have that buffer as its only driver. Antenna diodes are not counted.
+def port_buffer_fault(bterm):
+    net = bterm.getNet()
+    if net is None:
+        return "no net", None
+    cells = [iterm for iterm in net.getITerms()
+             if not DIODE_MASTER.search(iterm.getInst().getMaster().getName())]
+    drivers = [iterm for iterm in cells if iterm.isOutputSignal()]
+    names = ", ".join(f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+                      for iterm in cells[:3])
+    if bterm.getIoType() == "INPUT" and drivers:
+        return f"{len(drivers)} cell drivers ({names})", None
+    if bterm.getIoType() == "OUTPUT" and len(drivers) != 1:
+        return f"{len(drivers)} drivers ({names})", None
+    if len(cells) != 1:
+        return f"{len(cells)} cell pins on the port net ({names})", None
+    buffer = cells[0].getInst()
+    if not BUFFER_MASTER.search(buffer.getMaster().getName()):
+        return f"meets {names} ({buffer.getMaster().getName()}) with no buffer", None
+    return None, buffer
+
+
+ports = [bterm for bterm in block.getBTerms()
+         if SCAN_PORT.fullmatch(bterm.getName()) or bterm.getName() == "scan_en"]
+if not any(bterm.getName() == "scan_en" for bterm in ports):
+    failures.append("no scan_en port")
+for bterm in sorted(ports, key=lambda bterm: bterm.getName()):
+    fault, buffer = port_buffer_fault(bterm)
+    if fault:
+        failures.append(f"port {bterm.getName()}: {fault}")
+    else:
+        print(f"port {bterm.getName()}: buffer {buffer.getName()} ({buffer.getMaster().getName()})")
+
+# ------------------------------------------------------------------------------
 # Coverage
 # ------------------------------------------------------------------------------
 
@@ -156,4 +195,5 @@ for failure in failures:
     print(f"FAIL: {failure}")
 if failures:
     sys.exit(1)
-print(f"PASS: {len(inputs)} chains, {len(chained)} flops of {block.getName()}")
+print(f"PASS: {len(inputs)} chains, {len(chained)} flops of {block.getName()}, "
+      f"{len(ports)} scan ports buffered")

@@ -10,6 +10,7 @@ import odb
 from openroad import Design, Tech
 
 LOCKUP_MASTER = "sky130_fd_sc_hd__dlxtn_1"
+PORT_BUFFER_MASTER = "sky130_fd_sc_hd__clkdlybuf4s15_1"
 BUFFER_MASTER = re.compile(r"__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)")
 INVERTER_MASTER = re.compile(r"__(inv|clkinv)")
 CLOCK_MUX_MASTER = re.compile(r"__mux2_")
@@ -189,7 +190,6 @@ def quotas(total, chains):
 # Scan flops and their clocks
 # ------------------------------------------------------------------------------
 
-scan_enable_net = block.findBTerm("scan_en").getNet()
 flops = [inst for inst in block.getInsts() if is_scan_flop(inst)]
 left_out = []
 domain_of = {}
@@ -323,7 +323,7 @@ else:
                        "parts": [part for part in parts if part]})
 
 # ------------------------------------------------------------------------------
-# Tie cells
+# Tie cells and port buffers
 # ------------------------------------------------------------------------------
 
 def release_tie(net):
@@ -335,16 +335,92 @@ def release_tie(net):
                 odb.dbInst_destroy(inst)
 
 
-# The output port joins the last flop's Q net instead of taking a buffer,
-# which the repair after placement adds where the load needs it.
+def destroy_if_empty(net):
+    if net is not None and net.getITermCount() == 0 and net.getBTermCount() == 0:
+        odb.dbNet_destroy(net)
+
+
+def is_buffer(inst):
+    return BUFFER_MASTER.search(inst.getMaster().getName()) is not None
+
+
+def fail(message):
+    print(f"ERROR: {message}")
+    sys.exit(1)
+
+
+port_buffer_master = design.getDb().findMaster(PORT_BUFFER_MASTER)
+core = block.getCoreArea()
+new_cells = []
+
+
+def new_port_buffer(bterm):
+    name = re.sub(r"\W", "_", bterm.getName()).strip("_") + "_buffer"
+    buffer = odb.dbInst_create(block, port_buffer_master, name)
+    x, y = port_point(bterm.getName())
+    x = min(max(x - port_buffer_master.getWidth() // 2, core.xMin()),
+            core.xMax() - port_buffer_master.getWidth())
+    y = min(max(y - port_buffer_master.getHeight() // 2, core.yMin()),
+            core.yMax() - port_buffer_master.getHeight())
+    buffer.setLocation(x, y)
+    buffer.setPlacementStatus("PLACED")
+    new_cells.append(buffer)
+    return buffer
+
+
+# buffer_ports runs before the chains exist, so it passes over the scan
+# inputs, which have no load yet, and over outputs held by a tie. A buffer
+# that it did place is kept, and a missing one is added here.
+def port_input_net(port_name):
+    bterm = block.findBTerm(port_name)
+    net = bterm.getNet()
+    if net is None:
+        net = odb.dbNet_create(block, port_name)
+        bterm.connect(net)
+    loads = list(net.getITerms())
+    if len(loads) == 1 and loads[0].isInputSignal() and is_buffer(loads[0].getInst()):
+        buffer = loads[0].getInst()
+        report(f"Port {port_name}: buffer {buffer.getName()} kept")
+        return output_net(buffer, "X")
+    if any(iterm.isOutputSignal() for iterm in loads):
+        fail(f"input port {port_name} has a cell driver")
+    buffer = new_port_buffer(bterm)
+    buffered = odb.dbNet_create(block, f"{buffer.getName()}_X")
+    for iterm in loads:
+        iterm.disconnect()
+        iterm.connect(buffered)
+    pin(buffer, "A").connect(net)
+    pin(buffer, "X").connect(buffered)
+    report(f"Port {port_name}: buffer {buffer.getName()} added")
+    return buffered
+
+
 def connect_port_output(port_name, net):
     bterm = block.findBTerm(port_name)
-    old_net = bterm.getNet()
-    release_tie(old_net)
-    bterm.disconnect()
-    bterm.connect(net)
-    if old_net.getITermCount() == 0 and old_net.getBTermCount() == 0:
-        odb.dbNet_destroy(old_net)
+    port_net = bterm.getNet()
+    if port_net is None:
+        port_net = odb.dbNet_create(block, port_name)
+        bterm.connect(port_net)
+    release_tie(port_net)
+    cells = list(port_net.getITerms())
+    if len(cells) == 1 and cells[0].isOutputSignal() and is_buffer(cells[0].getInst()):
+        buffer = cells[0].getInst()
+        report(f"Port {port_name}: buffer {buffer.getName()} kept")
+    elif not cells:
+        buffer = new_port_buffer(bterm)
+        pin(buffer, "X").connect(port_net)
+        report(f"Port {port_name}: buffer {buffer.getName()} added")
+    else:
+        fail(f"output port {port_name} has {len(cells)} cell pins besides its tie")
+
+    # The RTL's tie behind a kept buffer goes with the old input net.
+    buffer_input = pin(buffer, "A")
+    old_net = buffer_input.getNet()
+    buffer_input.disconnect()
+    if old_net is not None:
+        release_tie(old_net)
+        destroy_if_empty(old_net)
+    buffer_input.connect(net)
 
 
 # ------------------------------------------------------------------------------
@@ -353,10 +429,11 @@ def connect_port_output(port_name, net):
 
 lockup_master = design.getDb().findMaster(LOCKUP_MASTER)
 lockups = []
+scan_enable_net = port_input_net("scan_en")
 
 for chain in chains:
     i = chain["index"]
-    data_net = block.findBTerm(f"scan_in[{i}]").getNet()
+    data_net = port_input_net(f"scan_in[{i}]")
     previous_domain = None
     previous_flop = None
     length = 0
@@ -397,13 +474,9 @@ for chain in chains:
         lane_in.disconnect()
         if tie_net is not None:
             release_tie(tie_net)
-            if tie_net.getITermCount() == 0 and tie_net.getBTermCount() == 0:
-                odb.dbNet_destroy(tie_net)
+            destroy_if_empty(tie_net)
         lane_in.connect(data_net)
-
-        port_net = block.findBTerm(f"scan_out[{i}]").getNet()
-        release_tie(port_net)
-        pin(lane, f"scan_out[{lane_chain}]").connect(port_net)
+        connect_port_output(f"scan_out[{i}]", output_net(lane, f"scan_out[{lane_chain}]"))
         tail = f"{lane.getName()}/scan_in[{lane_chain}] ... scan_out[{lane_chain}] to scan_out[{i}]"
 
     wire = sum(path_length(part, None, None) for part in chain["parts"]) / units_per_um
@@ -431,7 +504,7 @@ if arguments.global_placement:
     report("Legalisation left to detailed placement")
 else:
     design.evalTclString("set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1")
-    if lockups:
+    if lockups or new_cells:
         design.evalTclString("detailed_placement")
     design.evalTclString("check_placement -verbose")
     report("check_placement passed")
@@ -442,7 +515,7 @@ for latch in lockups:
            f"gate {pin(latch, 'GATE_N').getNet().getName()}")
 
 report(f"Chained {sum(chain['length'] for chain in chains)} of {len(flops)} scan flops, "
-       f"{len(lockups)} lockup latches")
+       f"{len(lockups)} lockup latches, {len(new_cells)} port buffers added")
 for flop, reason in left_out:
     report(f"Left out {flop.getName()}: {reason}")
 
