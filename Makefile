@@ -181,7 +181,7 @@ top-floorplan: top-synth lane-abstract
 
 top-place: top-floorplan
 	$(STAGE) $(STAMPS)/top-place --inputs $(STAMPS)/top-floorplan $(HOOKS)/tie_padding.tcl \
-	  $(HOOKS)/supply_connect.tcl $(HOOKS)/top_global_place.tcl \
+	  $(HOOKS)/supply_connect.tcl $(HOOKS)/top_global_place.tcl $(HOOKS)/top_antenna.tcl \
 	  $(STITCH_HOOKS) $(STAMPS)/lane-place \
 	  --results $(TOP_RESULTS)/3_place.odb \
 	  --run '$(TOP_ORFS) $(PLACE_STEPS) \

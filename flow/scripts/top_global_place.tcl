@@ -1,7 +1,8 @@
 # ==============================================================================
-# top_global_place.tcl    Supply pins and the pixel clock mux after placement
+# top_global_place.tcl    Supply pins and clock buffers after placement
 # ==============================================================================
 
+source [file join [file dirname [info script]] top_antenna.tcl]
 source [file join [file dirname [info script]] supply_connect.tcl]
 
 # Pixel clock mux beside the PLL

@@ -18,7 +18,6 @@ set cut_pitch     [expr {round(1.6 * $dbu)}]
 set pll   [$block findInst $floorplan_pll]
 set vdda  [$block findNet VDDA]
 set pin   [[$pll findITerm VDDA] getBBox]
-set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
 set low   [$pin yMin]
 set high  [$pin yMax]
 $vdda setSpecial
@@ -53,6 +52,21 @@ if { [llength $tracks] == 0 } {
   utl::error FLW 920 "No free met5 track for VDDA beside the PLL"
 }
 
+# Via columns inside the strap end
+# The straps end at the pin's east edge, and the pin (3.0 um) is narrower
+# than a two-column array with its met5 pads (3.02 um). Centred on the pin,
+# the east pads stood 0.01 um past the strap end and broke m5.1 and m5.2, so
+# the east column sits one met5 pad half-width inside the end instead, and
+# the met4 pads of both columns must stay on the pin.
+foreach box [$via getBoxes] {
+  set half([[$box getTechLayer] getName]) [expr {([$box xMax] - [$box xMin]) / 2}]
+}
+set east_x [expr {[$pin xMax] - $half(met5)}]
+set west_x [expr {$east_x - $cut_pitch}]
+if { $west_x - $half(met4) < [$pin xMin] } {
+  utl::error FLW 922 "VDDA via array does not fit on the PLL pin"
+}
+
 # Straps, vias onto the PLL pin and the block pin on the west edge
 set wire  [odb::dbSWire_create $vdda ROUTED]
 set bterm [odb::dbBTerm_create $vdda VDDA]
@@ -62,9 +76,9 @@ foreach y $tracks {
   set y0 [expr {$y - $strap_width / 2}]
   set y1 [expr {$y0 + $strap_width}]
   odb::dbSBox_create $wire $met5 0 $y0 [$pin xMax] $y1 STRIPE
-  foreach dx [list [expr {-$cut_pitch / 2}] [expr {$cut_pitch / 2}]] {
+  foreach x [list $west_x $east_x] {
     foreach dy [list [expr {-$cut_pitch / 2}] [expr {$cut_pitch / 2}]] {
-      odb::dbSBox_create $wire $via [expr {$pin_x + $dx}] [expr {$y + $dy}] STRIPE
+      odb::dbSBox_create $wire $via $x [expr {$y + $dy}] STRIPE
     }
   }
   set bpin [odb::dbBPin_create $bterm]
