@@ -95,10 +95,14 @@ lane-place: lane-floorplan
 	         && $(OR_PYTHON) $(HOOKS)/scan_check.py --db $(LANE_RESULTS)/3_3_place_gp.odb \
 	         && $(LANE_ORFS) $(LEGAL_STEPS)'
 
+# The tree's settings stand in route.mk, so that they rerun nothing before it.
+LANE_ROUTE_CONFIG = $(FLOW_DIR)/rast_lane/route.mk
+
 lane-cts: lane-place
-	$(STAGE) $(STAMPS)/lane-cts --inputs $(STAMPS)/lane-place $(HOOKS)/cts_repair.tcl \
+	$(STAGE) $(STAMPS)/lane-cts --inputs $(STAMPS)/lane-place $(LANE_ROUTE_CONFIG) \
+	  $(HOOKS)/lane_clock_tree.tcl $(HOOKS)/cts_repair.tcl \
 	  --results $(LANE_RESULTS)/4_cts.odb \
-	  --run '$(LANE_ORFS) do-cts'
+	  --run '$(LANE_ROUTE_ORFS) do-cts'
 
 # One session a corner: with both loaded, the fast view takes the slow
 # clock-to-output and hides hold misses at the top.
@@ -107,8 +111,6 @@ lane-abstract: lane-cts
 	  --results $(LANE_LEF) $(LANE_SLOW_LIB) $(LANE_FAST_LIB) \
 	  --run '$(LANE_ORFS) do-generate_abstract CORNERS=slow \
 	         && $(LANE_ORFS) do-generate_abstract CORNERS=fast'
-
-LANE_ROUTE_CONFIG = $(FLOW_DIR)/rast_lane/route.mk
 
 # Global route is a stage of its own, so that its congestion report can be
 # read before detailed routing starts.

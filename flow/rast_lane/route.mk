@@ -1,11 +1,31 @@
 # ==============================================================================
-# route.mk    Lane settings from global route to GDS
+# route.mk    Lane settings from the clock tree to GDS
 # ==============================================================================
 
-# The lane's stages up to the clock tree stamp config.mk, so the routing
-# settings stand in this file, which the later stages take as their
-# DESIGN_CONFIG, and a change here reruns no earlier stage.
+# The lane's stages up to placement stamp config.mk, so the settings of the
+# clock tree and later stages stand in this file, which those stages take
+# as their DESIGN_CONFIG, and a change here reruns nothing before the tree.
 include $(dir $(DESIGN_CONFIG))config.mk
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# clkbuf_16 roots each net and clkbuf_4 to clkbuf_16 build the branches.
+# Leaf buffers take up to 24 registers within 80 um, and the 161 clock gates
+# are clustered 12 to a leaf within 150 um. Against 16 registers within
+# 60 um and the default four gates within 50 um, the latest branch mean at
+# the slow corner fell from 3.95 to 3.71 ns. Sixteen gates within 250 um
+# gave 3.74 ns. lane_clock_tree.tcl adds -clk_nets, and its leaf split and
+# branch balance run from cts_repair.tcl ahead of timing repair. No wide
+# rule is asked for, since route_setup.tcl clears the tree's rules before
+# global route.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+                  -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+                  -sink_clustering_size  24 -sink_clustering_max_diameter  80 \
+                  -macro_clustering_size 12 -macro_clustering_max_diameter 150
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/lane_clock_tree.tcl
 
 # ------------------------------------------------------------------------------
 # Global route
