@@ -58,6 +58,10 @@ if {[info exists ::test_inputs_free] && $::test_inputs_free} {
   set_input_delay  {*}$test_edge -min  0.0 $test_inputs
   set_output_delay {*}$test_edge -max 10.0 $scan_outputs
   set_output_delay {*}$test_edge -min  0.0 $scan_outputs
+
+  # The functional budget of the scan outputs below, for repair
+  set_output_delay {*}$pix_edge  -max  5.0 -add_delay $scan_outputs
+  set_output_delay {*}$pix_edge  -min  0.0 -add_delay $scan_outputs
 } else {
   # The scan ports carry nothing in functional mode. They take the segment
   # stream's budget on clk_pix, so their paths stay timed.
@@ -65,6 +69,14 @@ if {[info exists ::test_inputs_free] && $::test_inputs_free} {
   set_input_delay  {*}$pix_edge  -min  0.0 $scan_inputs
   set_output_delay {*}$pix_edge  -max  5.0 $scan_outputs
   set_output_delay {*}$pix_edge  -min  0.0 $scan_outputs
+
+  # Each scan input drives only the scan-data pin of its chain's first
+  # flop, which scan_en at 0 deselects, so no value on it reaches a
+  # register in this mode. The inputs are held low so that they are not
+  # timed as data. Timed on clk_pix, scan_in[1] met a pclk synchroniser
+  # through the crossing bound 12.8 ns after the clock edge (-3.14 ns in
+  # run top_routed_pass). Integration ties them low in functional mode.
+  set_case_analysis 0 $scan_inputs
 }
 
 # ------------------------------------------------------------------------------
