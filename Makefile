@@ -26,7 +26,7 @@ HOOKS       = $(FLOW_DIR)/scripts
         lane-synth lane-floorplan lane-place lane-cts lane-abstract \
         lane-global-route lane-route lane-final \
         lane-views top-synth top-floorplan top-place \
-        top-cts top-global-route top-route top-final final signoff \
+        top-cts top-clock-tree top-global-route top-route top-final final signoff \
         ci ci-model ci-bench-lane ci-bench-top ci-early-lane ci-early-top \
         ci-lane-view ci-top-plan ci-floorplan ci-reset
 
@@ -223,6 +223,12 @@ top-final: top-route
 	  --run '$(TOP_ROUTE_ORFS) do-finish && $(TOP_ROUTE_ORFS) do-gds'
 
 final: lane-final lane-views top-final
+
+# Clock budgets at the tree stage: the top's netlist with placement-estimated
+# parasitics from 4_cts.odb, and the routed lanes
+top-clock-tree: top-cts lane-views
+	bash scripts/clock_tree_check.sh --tree-db $(TOP_RESULTS)/4_cts.odb \
+	  --out $(FLOW_BUILD)/clock_tree/tree_stage
 
 # ------------------------------------------------------------------------------
 # Checks and pictures

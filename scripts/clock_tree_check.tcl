@@ -111,6 +111,8 @@ set lane_pattern {^(u_lane[0-3])/}
 set pix_sinks {}
 set apb_sinks {}
 set lane_sinks {}
+set unit_sinks {}
+set sram_sinks {}
 set other_sinks {}
 set unchecked {}
 set unclocked {}
@@ -132,8 +134,13 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
     if {[regexp $lane_pattern $name -> lane]} {
       dict set lane_sinks $lane $name [list $latency [gates_above $pin $lane]]
     } elseif {[string match sky130_sram_* [get_property [$pin instance] ref_name]]} {
+      dict set sram_sinks $name $latency
       incr sram_count
     } else {
+      if {![regexp {^([^/]+)/} [get_full_name [$pin instance]] -> unit]} {
+        set unit "top level"
+      }
+      dict set unit_sinks $unit $name $latency
       incr top_count
     }
   } elseif {[dict exists $latencies pclk]} {
@@ -274,11 +281,45 @@ note "pclk insertion, earliest sink" [format %.3f $apb_earliest] $apb_earliest_n
 note "pclk skew"                     [format %.3f [expr {$apb_latest - $apb_earliest}]]
 
 # ------------------------------------------------------------------------------
+# Sink groups
+# ------------------------------------------------------------------------------
+
+# Lanes by lane, top registers by unit, the SRAM clock pins and clk_pix_out,
+# each from the PLL pin
+set groups {}
+foreach lane $lane_names {
+  set sinks {}
+  dict for {name values} [dict get $lane_sinks $lane] {
+    dict set sinks $name [lindex $values 0]
+  }
+  lappend groups [list "$lane flops" $sinks]
+}
+foreach unit [lsort [dict keys $unit_sinks]] {
+  lappend groups [list $unit [dict get $unit_sinks $unit]]
+}
+lappend groups [list "SRAM clock pins" $sram_sinks]
+
+set group_lines {}
+lappend group_lines [format "%-28s %7s %9s %9s %9s" Group Sinks Earliest Latest Spread]
+foreach group $groups {
+  lassign $group label sinks
+  lassign [extreme $sinks min] - low
+  lassign [extreme $sinks max] - high
+  lappend group_lines [format "%-28s %7d %9.3f %9.3f %9.3f" $label [dict size $sinks] $low $high [expr {$high - $low}]]
+}
+lappend group_lines [format "%-28s %7d %9.3f %9.3f %9.3f" clk_pix_out 1 $exit_arrival $exit_arrival 0.0]
+
+# ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
 set lines {}
 lappend lines "Clock tree of rast_top, func mode, ss_100C_1v60 with late derates (ns)"
+if {[info exists ::env(FLAT_TREE_STAGE)] && $::env(FLAT_TREE_STAGE) eq "1"} {
+  lappend lines "Top parasitics estimated from placement (tree stage), lanes extracted"
+} else {
+  lappend lines "Parasitics extracted at both levels"
+}
 lappend lines ""
 lappend lines [format "clk_pix sinks   %d top flops, %d SRAM clock pins, %d lane flops" \
                  $top_count $sram_count [expr {[dict size $pix_sinks] - $top_count - $sram_count}]]
@@ -294,6 +335,8 @@ lappend lines [format "%-40s %9s %9s %7s  %s" Check Measured Limit Result Sink]
 foreach row $rows {
   lappend lines [format "%-40s %9s %9s %7s  %s" {*}$row]
 }
+lappend lines ""
+lappend lines {*}$group_lines
 lappend lines ""
 lappend lines {*}$details
 set text [join $lines \n]

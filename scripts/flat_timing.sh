@@ -12,7 +12,7 @@ modes=(func shift capture)
 usage() {
   cat << EOF
 usage: scripts/flat_timing.sh [--clock-tree] [--out DIR]
-         [--top-run DIR] [--lane-run DIR]
+         [--top-run DIR] [--lane-run DIR] [--tree-db FILE]
          [--top-netlist FILE] [--lane-netlist FILE]
          [--top-spef CORNER=FILE]... [--lane-spef CORNER=FILE]...
        scripts/flat_timing.sh [--clock-tree] LANE_RUN TOP_RUN OUT
@@ -21,6 +21,12 @@ A run folder holds layout/final.v and parasitics/CORNER.spef. Files named
 on their own take precedence. The same inputs can come from TOP_RUN,
 LANE_RUN, TOP_NETLIST, LANE_NETLIST, TOP_SPEF_<corner>, LANE_SPEF_<corner> and
 TIMING_OUT. Corners: ${corners[*]}.
+
+--tree-db judges the clock tree at the tree stage: the top's netlist and
+its placement-estimated parasitics are written from that database (such as
+4_cts.odb). The lane defaults to a netlist written from its routed database
+and the slow SPEF of its views (build/flow/views/rast_lane), which were
+extracted from that database. It implies --clock-tree.
 EOF
   exit 2
 }
@@ -35,6 +41,7 @@ fail() {
 # ------------------------------------------------------------------------------
 
 clock_tree=0
+tree_db=
 out=${TIMING_OUT:-}
 top_run=${TOP_RUN:-}
 lane_run=${LANE_RUN:-}
@@ -52,6 +59,7 @@ positional=()
 while [ $# -gt 0 ]; do
   case $1 in
     --clock-tree)   clock_tree=1; shift ;;
+    --tree-db)      tree_db=${2:?}; clock_tree=1; shift 2 ;;
     --out)          out=${2:?}; shift 2 ;;
     --top-run)      top_run=${2:?}; shift 2 ;;
     --lane-run)     lane_run=${2:?}; shift 2 ;;
@@ -70,6 +78,13 @@ case ${#positional[@]} in
 esac
 
 [ -n "$out" ] || usage
+if [ -n "$tree_db" ]; then
+  [ -z "$top_run" ] && [ -z "$top_netlist" ] || fail "--tree-db takes the place of the top's run and netlist"
+  lane_db=$root/build/flow/orfs/results/sky130hd/rast_lane/base/6_final.odb
+  if [ -z "$lane_run" ] && [ -z "${lane_spef[ss_100C_1v60]}" ]; then
+    lane_spef[ss_100C_1v60]=$root/build/flow/views/rast_lane/rast_lane_slow.spef
+  fi
+fi
 if [ -n "$top_run" ]; then
   top_netlist=${top_netlist:-$top_run/layout/final.v}
 fi
@@ -98,6 +113,39 @@ else
   needed=("${corners[@]}")
 fi
 
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
+
+# ------------------------------------------------------------------------------
+# Tree-stage views
+# ------------------------------------------------------------------------------
+
+if [ -n "$tree_db" ]; then
+  [ -s "$tree_db" ] || fail "database '$tree_db' is missing or empty"
+  command -v "${OPENROAD:-openroad}" > /dev/null || fail "${OPENROAD:-openroad} not found"
+  views="$root/flow/scripts/top_clock_views.tcl"
+  mkdir -p "$out/tree_stage"
+  if [ -z "$lane_netlist" ]; then
+    [ -s "$lane_db" ] || fail "lane database '$lane_db' is missing or empty"
+    lane_netlist=$out/tree_stage/rast_lane.v
+    rm -f "$lane_netlist"
+    echo "writing the lane netlist of $lane_db"
+    TREE_DB=$lane_db TREE_NETLIST=$lane_netlist \
+      "${OPENROAD:-openroad}" -no_init -threads "${THREADS:-4}" -exit "$views" \
+      > "$out/tree_stage/lane_views.log" 2>&1 \
+      || fail "the lane netlist was not written, see $out/tree_stage/lane_views.log"
+  fi
+  top_netlist=$out/tree_stage/rast_top.v
+  top_spef[ss_100C_1v60]=$out/tree_stage/rast_top_ss_100C_1v60.spef
+  rm -f "$top_netlist" "${top_spef[ss_100C_1v60]}"
+  echo "writing the tree-stage netlist and estimated parasitics of $tree_db"
+  TREE_DB=$(realpath "$tree_db") TREE_NETLIST=$top_netlist TREE_SPEF=${top_spef[ss_100C_1v60]} \
+  TREE_RC=${FLOW_HOME:-/opt/orfs/flow}/platforms/sky130hd/setRC.tcl \
+    "${OPENROAD:-openroad}" -no_init -threads "${THREADS:-4}" -exit "$views" \
+    > "$out/tree_stage/tree_views.log" 2>&1 \
+    || fail "the tree-stage views were not written, see $out/tree_stage/tree_views.log"
+fi
+
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 command -v "${STA:-sta}" > /dev/null || fail "${STA:-sta} not found"
 for file in "$top_netlist" "$lane_netlist"; do
@@ -109,14 +157,12 @@ for corner in "${needed[@]}"; do
   done
 done
 
-mkdir -p "$out"
-out=$(cd "$out" && pwd)
-
 run_sta() {
   local corner=$1 mode=$2 script=$3 log=$4
   FLAT_MODE=$mode FLAT_CORNER=$corner \
   FLAT_TOP_NETLIST=$(realpath "$top_netlist") FLAT_LANE_NETLIST=$(realpath "$lane_netlist") \
   FLAT_TOP_SPEF=$(realpath "${top_spef[$corner]}") FLAT_LANE_SPEF=$(realpath "${lane_spef[$corner]}") \
+  FLAT_TREE_STAGE=${tree_db:+1} \
     "${STA:-sta}" -no_init -no_splash -threads "${THREADS:-4}" -exit "$root/scripts/$script" \
     > "$log" 2>&1
 }

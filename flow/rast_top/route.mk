@@ -20,16 +20,22 @@ MACRO_FAST_LIBS    = $(SRAM_LIB) $(PLL_FAST_LIB) $(LANE_VIEW_FAST_LIB)
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# clkbuf_16 drives the roots and clkbuf_4 to clkbuf_16 build the branches.
-# The SRAMs' clock pins are sinks like the flops' and are balanced with them.
-# The builder's macro balancing stopped with a segmentation fault in
-# LatencyBalancer (dbBTerm::getBBox), so the lanes' own insertion is met by
-# the separate lane branch of top_clock_trunk.tcl instead.
+# top_clock_trunk.tcl places and fixes the clk_pix trunk, its feeds and taps,
+# and hands the tree builder only the register taps' nets, pclk behind its
+# mux and the gated clocks. clkbuf_16 drives the roots of those trees and
+# clkbuf_4 to clkbuf_16 build them.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                   -root_buf sky130_fd_sc_hd__clkbuf_16 \
                   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/top_clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_clock_balance.tcl
+
+# top_clock_balance.tcl adds the lanes' own tree to each lane pin's arrival
+# and brings every top group to the middle of the lane flops. Behind a tap
+# beside the pin the lane's flops follow their first clock cell by 2.28 to
+# 3.54 ns at ss with the late derate (the tree-stage clock check), whose
+# middle, 2.91 ns, is 2.77 ns midway between early and late.
+export TOP_LANE_INSERTION = 2.80
 
 # ------------------------------------------------------------------------------
 # Global route

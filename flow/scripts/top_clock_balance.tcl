@@ -1,69 +1,297 @@
 # ==============================================================================
-# top_clock_balance.tcl    Delay the pclk tree to the clk_pix registers
+# top_clock_balance.tcl    Delay the clk_pix taps and the pclk tree
 # ==============================================================================
 
-# In the test modes test_clk reaches the pclk tree through a mux beside its
-# pin on the south edge, and the clk_pix tree only after crossing the die to
-# the mux beside the PLL. Every path between the two domains is then a
-# same-clock capture path with the pclk side several ns early. Clock delay
-# buffers behind the pclk mux take its registers to the mean test_clk
-# arrival of the clk_pix registers at the slow corner, and hold repair
-# mends the rest. In functional mode pclk is asynchronous to clk_pix and its
-# port budgets follow its tree.
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc ::branch_means {} {
-  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-  set test [dict get $latencies test_clk]
-  set means {}
-  foreach clock {pclk clk_pix} {
-    set total 0.0
-    set count 0
-    dict for {pin corners} [dict get $latencies $clock] {
-      if { [dict exists $test $pin] } {
-        set total [expr {$total + [dict get $test $pin slow]}]
-        incr count
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Delay cells
+# ------------------------------------------------------------------------------
+
+# Delay of each cell with a light load at ss and at ff (ns)
+set ::balance_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 {0.93 0.33}
+  sky130_fd_sc_hd__clkdlybuf4s25_2 {0.54 0.18}
+  sky130_fd_sc_hd__clkdlybuf4s18_2 {0.37 0.15}
+  sky130_fd_sc_hd__clkbuf_2        {0.20 0.075}
+  sky130_fd_sc_hd__clkbuf_1        {0.14 0.05}
+}
+
+# In place a cell can be up to 15% slower than listed, so a group is filled
+# from below and the rest is left to the next round
+proc ::balance_pick {missing} {
+  foreach {cell delays} $::balance_cells {
+    if { 1.15 * [lindex $delays 0] <= $missing } {
+      return $cell
+    }
+  }
+  return ""
+}
+
+# Delay cells go between an entry pin and its driver, beside the pin
+proc ::balance_insert {entry cell name} {
+  lassign [[sta::sta_to_db_pin $entry] getAvgXY] - x y
+  set location [list [expr {$x / double($::balance_dbu)}] [expr {$y / double($::balance_dbu)}]]
+  insert_buffer -buffer_cell $cell -load_pins [list $entry] -location $location \
+    -buffer_name $name -net_name $name
+}
+set ::balance_dbu $dbu
+
+# ------------------------------------------------------------------------------
+# Groups
+# ------------------------------------------------------------------------------
+
+# Each tap of top_clock_trunk.tcl and the lane pin at the lane trunk's end
+# start a group. A group's sinks are the register and macro clock pins below its
+# entry through buffers and clock gates.
+proc ::balance_sinks {net} {
+  set found {}
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell   [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    set db     [sta::sta_to_db_inst $cell]
+    if { [string match *__sdlclkp_* $master] } {
+      if { [get_property $pin lib_pin_name] == "CLK" } {
+        set found [concat $found [::balance_sinks [get_nets -of_objects [get_pins -of_objects $cell -filter "lib_pin_name == GCLK"]]]]
+      }
+    } elseif { [[$db getMaster] isBlock] || [[$db getMaster] isSequential] } {
+      lappend found $pin
+    } else {
+      # The tree builder's dummy loads drive nothing
+      set driven 0
+      foreach iterm [$db getITerms] {
+        if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+          incr driven
+        }
+      }
+      if { $driven == 1 } {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set found  [concat $found [::balance_sinks [get_nets -of_objects $output]]]
       }
     }
-    if { $count == 0 } {
-      utl::error FLW 941 "No $clock register is clocked by test_clk"
-    }
-    dict set means $clock [expr {$total / $count}]
   }
-  return $means
+  return $found
 }
 
-set block     [ord::get_db_block]
-set mux       [$block findInst u_clkrst/u_clk_apb_mux/u_cell]
-set box       [$mux getBBox]
-set dbu       [$block getDbUnitsPerMicron]
-set mux_place [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+set groups {}
+foreach cell [get_cells -hierarchical -filter "ref_name =~ *buf*" *clk_pix_tap_*] {
+  set entry [get_pins -of_objects $cell -filter "direction == input"]
+  set net   [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  lappend groups [list [get_full_name $cell] $entry [::balance_sinks $net]]
+}
+set far_lane ""
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == rast_lane" *] -filter "lib_pin_name == clk_pix"] {
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  if { [string match *clk_pix_lane_trunk_* [get_full_name $driver]] } {
+    set far_lane $pin
+    lappend groups [list [get_full_name $pin] $pin [list $pin]]
+  }
+}
+if { $far_lane == "" } {
+  utl::error FLW 944 "No lane clock pin hangs on the lane trunk's last buffer"
+}
 
-set means [::branch_means]
-utl::info FLW 942 [format "test_clk mean arrival at slow: pclk registers %.3f ns, clk_pix registers %.3f ns" \
-  [expr {[dict get $means pclk] * 1e9}] [expr {[dict get $means clk_pix] * 1e9}]]
+# ------------------------------------------------------------------------------
+# Latencies
+# ------------------------------------------------------------------------------
 
-# One buffer at a time until the next would overshoot
-set step   0.0
+# The lanes' own tree counts on top of each lane pin's arrival
+# (TOP_LANE_INSERTION, the middle of the lane flops' range at ss)
+if { ![info exists ::env(TOP_LANE_INSERTION)] } {
+  utl::error FLW 949 "TOP_LANE_INSERTION is not set"
+}
+set lane_insertion $::env(TOP_LANE_INSERTION)
+
+# clk_pix latency at the slow corner, midway between early and late (ns)
+proc ::balance_latency {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set found [::clock_arrival::at_vertex $vertex rise]
+  if { ![dict exists $found clk_pix slow] } {
+    return ""
+  }
+  return [expr {[dict get $found clk_pix slow] * 1e9}]
+}
+
+proc ::balance_ranges {groups lane_insertion} {
+  sta::worst_slack_cmd max
+  set ranges {}
+  foreach group $groups {
+    lassign $group name entry sinks
+    set low  1e9
+    set high -1e9
+    foreach pin $sinks {
+      set cell [get_cells -of_objects $pin]
+      set latency [::balance_latency $pin]
+      if { $latency == "" } {
+        continue
+      }
+      if { [get_property $cell ref_name] == "rast_lane" } {
+        set latency [expr {$latency + $lane_insertion}]
+      }
+      set low  [expr {min($low, $latency)}]
+      set high [expr {max($high, $latency)}]
+    }
+    if { $high < $low } {
+      utl::error FLW 945 "clk_pix reaches no sink of $name"
+    }
+    dict set ranges $name [list $low $high]
+  }
+  return $ranges
+}
+
+# ------------------------------------------------------------------------------
+# clk_pix taps
+# ------------------------------------------------------------------------------
+
+# Every group's middle is brought to the middle of the latest lane's flops,
+# as it stands before any delay is added. The lanes' own trees spread their
+# flops over more than the skew limit, so a top group later than that
+# target lies inside the lanes' range and is left alone, and no lane is
+# delayed beyond the latest lane.
+set ranges [::balance_ranges $groups $lane_insertion]
+set target -1e9
+foreach group $groups {
+  lassign $group name entry sinks
+  if { [llength $sinks] == 1 && [get_property [get_cells -of_objects $sinks] ref_name] == "rast_lane" } {
+    lassign [dict get $ranges $name] low high
+    set target [expr {max($target, ($low + $high) / 2.0)}]
+  }
+}
+set before $ranges
+set cells  {}
 set added  0
-while { $added < 40 } {
-  set gap [expr {([dict get $means clk_pix] - [dict get $means pclk]) * 1e9}]
-  if { $gap < 0.5 * $step || $gap < 0.1 } {
+for {set round 0} {$round < 5} {incr round} {
+  set inserted 0
+  foreach group $groups {
+    lassign $group name entry
+    lassign [dict get $ranges $name] low high
+    set missing [expr {$target - ($low + $high) / 2.0}]
+    while { [set cell [::balance_pick $missing]] != "" } {
+      ::balance_insert $entry $cell clk_pix_delay_$added
+      set missing [expr {$missing - [lindex [dict get $::balance_cells $cell] 0]}]
+      dict incr cells $name
+      incr added
+      incr inserted
+    }
+  }
+  if { $inserted == 0 } {
     break
   }
-  set net [get_nets -of_objects [get_pins u_clkrst/u_clk_apb_mux/u_cell/X]]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkdlybuf4s50_2 -net $net -location $mux_place \
-    -buffer_name pclk_delay_$added -net_name pclk_delayed_$added
-  incr added
   estimate_parasitics -placement
-  set before [dict get $means pclk]
-  set means [::branch_means]
-  set step [expr {([dict get $means pclk] - $before) * 1e9}]
+  set ranges [::balance_ranges $groups $lane_insertion]
 }
-utl::info FLW 943 [format "%d clock delay buffers behind the pclk mux: pclk registers %.3f ns, clk_pix registers %.3f ns" \
-  $added [expr {[dict get $means pclk] * 1e9}] [expr {[dict get $means clk_pix] * 1e9}]]
+
+set low  1e9
+set high -1e9
+dict for {name range} $ranges {
+  set low  [expr {min($low, [lindex $range 0])}]
+  set high [expr {max($high, [lindex $range 1])}]
+}
+utl::info FLW 946 [format "clk_pix taps: %d delay cells in %d groups, target %.3f ns, sinks at %.3f to %.3f ns at slow" \
+  $added [llength $groups] $target $low $high]
+foreach group $groups {
+  lassign $group name - sinks
+  lassign [dict get $before $name] first_low first_high
+  lassign [dict get $ranges $name] group_low group_high
+  set count [expr {[dict exists $cells $name] ? [dict get $cells $name] : 0}]
+  utl::info FLW 947 [format "  %-50s %5d sinks %.3f to %.3f ns, %2d cells, %.3f to %.3f ns" \
+    $name [llength $sinks] $first_low $first_high $count $group_low $group_high]
+}
+
+# ------------------------------------------------------------------------------
+# pclk in the test modes
+# ------------------------------------------------------------------------------
+
+# In the test modes test_clk reaches the pclk tree through a mux beside its
+# pin on the south edge, and the clk_pix tree through the test_clk feed and
+# the trunk. Every path between the two domains is then a same-clock path
+# with the pclk side several ns early. Delay cells behind the pclk mux take
+# the mean test_clk arrival of its registers to that of the clk_pix
+# registers. The number is chosen for the worse of the two corners, and
+# hold repair mends the rest. In functional mode pclk is asynchronous to
+# clk_pix and its port budgets follow its tree.
+proc ::balance_gaps {} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set test [dict get $latencies test_clk]
+  set gaps {}
+  foreach corner {slow fast} {
+    set means {}
+    foreach clock {pclk clk_pix} {
+      set total 0.0
+      set count 0
+      dict for {pin corners} [dict get $latencies $clock] {
+        if { [dict exists $test $pin $corner] } {
+          set total [expr {$total + [dict get $test $pin $corner]}]
+          incr count
+        }
+      }
+      if { $count == 0 } {
+        utl::error FLW 941 "No $clock register is clocked by test_clk"
+      }
+      dict set means $clock [expr {$total / $count * 1e9}]
+    }
+    dict set gaps $corner [expr {[dict get $means clk_pix] - [dict get $means pclk]}]
+  }
+  return $gaps
+}
+
+proc ::balance_worst {gaps} {
+  return [expr {max(abs([dict get $gaps slow]), abs([dict get $gaps fast]))}]
+}
+
+set gaps [::balance_gaps]
+utl::info FLW 942 [format "test_clk gap, clk_pix registers after pclk registers: %.3f ns at slow, %.3f ns at fast" \
+  [dict get $gaps slow] [dict get $gaps fast]]
+
+set entry [get_pins u_clkrst/u_clk_apb_mux/u_cell/X]
+set mux_box [[$block findInst u_clkrst/u_clk_apb_mux/u_cell] getBBox]
+set mux_place [list [expr {[$mux_box xMax] / double($dbu)}] [expr {[$mux_box yMax] / double($dbu)}]]
+# The gap is 2.5 times longer at ss than at ff, and the delay cells differ
+# in that ratio (clkdlybuf4s18 2.5, clkdlybuf4s50 2.8), so each round takes
+# the cell whose ratio is nearest the gap's and adds most of the gap in it.
+set pclk_added 0
+for {set round 0} {$round < 8} {incr round} {
+  set slow [dict get $gaps slow]
+  set fast [dict get $gaps fast]
+  if { $slow < 0.1 || $fast <= 0.0 } {
+    break
+  }
+  set chosen ""
+  set nearest 1e9
+  foreach {cell delays} $::balance_cells {
+    lassign $delays delay_slow delay_fast
+    set off [expr {abs($slow / $fast - $delay_slow / $delay_fast)}]
+    if { $delay_slow <= $slow + 0.05 && $off < $nearest } {
+      set chosen $cell
+      set nearest $off
+    }
+  }
+  if { $chosen == "" } {
+    break
+  }
+  lassign [dict get $::balance_cells $chosen] delay_slow delay_fast
+  set count [expr {max(1, int(0.8 * $slow / $delay_slow))}]
+  set guess [dict create slow [expr {$slow - $count * $delay_slow}] fast [expr {$fast - $count * $delay_fast}]]
+  if { [::balance_worst $guess] >= [::balance_worst $gaps] - 0.02 } {
+    break
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $chosen -net [get_nets -of_objects $entry] -location $mux_place \
+      -buffer_name pclk_delay_$pclk_added -net_name pclk_delayed_$pclk_added
+    incr pclk_added
+  }
+  estimate_parasitics -placement
+  set gaps [::balance_gaps]
+  utl::info FLW 948 [format "  %d cells: gap %.3f ns at slow, %.3f ns at fast" \
+    $pclk_added [dict get $gaps slow] [dict get $gaps fast]]
+}
+utl::info FLW 943 [format "%d delay cells behind the pclk mux: gap %.3f ns at slow, %.3f ns at fast" \
+  $pclk_added [dict get $gaps slow] [dict get $gaps fast]]
 
 source [file join [file dirname [info script]] cts_repair.tcl]

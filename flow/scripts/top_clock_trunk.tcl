@@ -1,33 +1,138 @@
 # ==============================================================================
-# top_clock_trunk.tcl    Separate clk_pix branches for the lanes and the rest
+# top_clock_trunk.tcl    Placed clk_pix trunk, taps and leaf nets
 # ==============================================================================
 
 source [file join [file dirname [info script]] tie_padding.tcl]
 
-# The lanes add 2.6 to 3.9 ns of their own tree behind their clock pins. On
-# one tree with the top's registers, their pins were clocked with those
-# registers and their flops 3 ns after them. The clk_pix root is therefore
-# split behind the mux into a lane branch and a register branch, and the
-# tree builder is given the branch nets, so that it leaves the split alone.
-# clk_pix_out stays on the root.
 set block [ord::get_db_block]
-set mux   [$block findInst u_clkrst/u_clk_pix_mux/u_cell]
-set box   [$mux getBBox]
-set dbu   [$block getDbUnitsPerMicron]
-set here  [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+set ::trunk_dbu [$block getDbUnitsPerMicron]
 
-# The branch roots are buf_16, since the builder skips a net that a clock
-# buffer already drives (CTS-0105) and then leaves it without a tree.
-# The loads are taken as timing objects, since odb names carry escapes that
-# get_pins reads differently.
-set lane_pins {}
-set register_pins {}
-set root_loads [get_pins -of_objects [get_nets -of_objects [get_pins u_clkrst/u_clk_pix_mux/u_cell/X]] \
-                  -filter "direction == input"]
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
 
-# The buffers from the root to clk_pix_out. Sent to the register branch with
-# the registers, they took clk_pix_out to a leaf at the west edge, 8.4 ns
-# after the PLL pin (run top_routed_pass).
+# At the slow corner a buf_16 stage costs about 0.3 ns and each millimetre
+# that it drives about 0.25 ns more, so the trunk stages stand up to 1.3 mm
+# apart (0.5 ns a millimetre, 0.5 ns of slew). buf_16 is 70 ps a stage
+# faster than clkbuf_16 there. The register taps are buf_16 too, because
+# the tree builder skips a net that a clock buffer already drives
+# (CTS-0105). A tap within the stub length of its node is driven by the
+# node itself, and a lane tap within the lane stub, because the lanes set
+# the insertion that every other branch is delayed to.
+set trunk_cell   sky130_fd_sc_hd__buf_16
+set feed_cell    sky130_fd_sc_hd__clkbuf_16
+set tap_cell     sky130_fd_sc_hd__buf_16
+set lane_cell    sky130_fd_sc_hd__clkbuf_16
+set gate_cell    sky130_fd_sc_hd__clkbuf_4
+set span         1300.0
+set stub         50.0
+set lane_stub    400.0
+set cluster_size 250
+
+# ------------------------------------------------------------------------------
+# Geometry
+# ------------------------------------------------------------------------------
+
+proc ::trunk_um {value} {
+  return [expr {$value / double($::trunk_dbu)}]
+}
+
+proc ::trunk_box {inst} {
+  set box [$inst getBBox]
+  return [list [::trunk_um [$box xMin]] [::trunk_um [$box yMin]] [::trunk_um [$box xMax]] [::trunk_um [$box yMax]]]
+}
+
+set mux     [$block findInst u_clkrst/u_clk_pix_mux/u_cell]
+set mux_box [::trunk_box $mux]
+set pll_box [::trunk_box [$block findInst u_pll]]
+set lanes   {}
+set ::trunk_macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { ![$master isBlock] } {
+    continue
+  }
+  lappend ::trunk_macros [::trunk_box $inst]
+  if { [$master getName] == "rast_lane" } {
+    lappend lanes [list [lindex [::trunk_box $inst] 0] $inst]
+  }
+}
+set lanes [lsort -real -index 0 $lanes]
+
+# The spine runs midway between the north SRAM row and the lane row, and the
+# trunk reaches it down the corridor between the PLL and the first lane.
+set sram_top  0.0
+set lane_foot 1e9
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if { [string match sky130_sram_* $name] } {
+    set sram_top [expr {max($sram_top, [lindex [::trunk_box $inst] 3])}]
+  } elseif { $name == "rast_lane" } {
+    set lane_foot [expr {min($lane_foot, [lindex [::trunk_box $inst] 1])}]
+  }
+}
+set spine_y    [expr {($sram_top + $lane_foot) / 2.0}]
+set first_lane [lindex $lanes 0 1]
+set corridor_x [expr {([lindex $pll_box 2] + [lindex [::trunk_box $first_lane] 0]) / 2.0}]
+set root_point [list [lindex $mux_box 2] [lindex $mux_box 1]]
+utl::info FLW 960 [format "clk_pix spine at y %.1f um, corridor at x %.1f um" $spine_y $corridor_x]
+
+# A buffer that would land on a macro or its 5 um margin is moved to the
+# nearest edge outside it, since legalisation would push it further away.
+proc ::trunk_clear {point} {
+  lassign $point x y
+  foreach box $::trunk_macros {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$x0 - 5.0}]
+    set y0 [expr {$y0 - 5.0}]
+    set x1 [expr {$x1 + 5.0}]
+    set y1 [expr {$y1 + 5.0}]
+    if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+                      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] - x y
+    }
+  }
+  return [list $x $y]
+}
+
+# Points every step along a polyline, from its start, the start included
+proc ::trunk_walk {points step} {
+  set found [list [lindex $points 0]]
+  set carried 0.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x0 y0
+    lassign [lindex $points $i] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set at [expr {$step - $carried}]
+    while { $at < $length } {
+      set t [expr {$at / $length}]
+      lappend found [list [expr {$x0 + $t * ($x1 - $x0)}] [expr {$y0 + $t * ($y1 - $y0)}]]
+      set at [expr {$at + $step}]
+    }
+    set carried [expr {$length - ($at - $step)}]
+  }
+  return $found
+}
+
+proc ::trunk_length {points} {
+  set length 0.0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x0 y0
+    lassign [lindex $points $i] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+# ------------------------------------------------------------------------------
+# Root loads
+# ------------------------------------------------------------------------------
+
+set ::trunk_root [get_nets -of_objects [get_pins u_clkrst/u_clk_pix_mux/u_cell/X]]
+
+# The buffers from the root to clk_pix_out stay on the root, so that the
+# port gets its own short branch beside the mux.
 set exit_cells {}
 set exit_net [[$block findBTerm clk_pix_out] getNet]
 while { $exit_net != "NULL" } {
@@ -37,7 +142,7 @@ while { $exit_net != "NULL" } {
       set driver [$iterm getInst]
     }
   }
-  if { $driver == "NULL" || [$driver getName] == "u_clkrst/u_clk_pix_mux/u_cell" } {
+  if { $driver == "NULL" || [$driver getName] == [$mux getName] } {
     break
   }
   lappend exit_cells [$driver getName]
@@ -49,43 +154,446 @@ while { $exit_net != "NULL" } {
   }
 }
 
-foreach pin $root_loads {
-  set cell [get_cells -of_objects $pin]
-  if { [get_property $cell ref_name] == "rast_lane" } {
-    lappend lane_pins $pin
-  } elseif { [lsearch -exact $exit_cells [get_full_name $cell]] >= 0 } {
-    utl::info FLW 939 "clk_pix_out stays on the root through [get_full_name $cell]"
+set lane_pins     {}
+set sram_pins     {}
+set gate_pins     {}
+set register_pins {}
+foreach pin [get_pins -of_objects $::trunk_root -filter "direction == input"] {
+  set iterm  [sta::sta_to_db_pin $pin]
+  set inst   [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  lassign [$iterm getAvgXY] - x y
+  set entry  [list $pin [::trunk_um $x] [::trunk_um $y] $inst]
+  if { $master == "rast_lane" } {
+    lappend lane_pins $entry
+  } elseif { [string match sky130_sram_* $master] } {
+    lappend sram_pins $entry
+  } elseif { [string match *__sdlclkp_* $master] } {
+    lappend gate_pins $entry
+  } elseif { [lsearch -exact $exit_cells [$inst getName]] >= 0 } {
+    utl::info FLW 939 "clk_pix_out stays on the root through [$inst getName]"
+  } elseif { [[$inst getMaster] isSequential] } {
+    lappend register_pins $entry
   } else {
-    lappend register_pins $pin
+    utl::error FLW 961 "clk_pix root load [$inst getName] ($master) is no register, gate, macro or exit buffer"
   }
 }
-utl::info FLW 931 "clk_pix root: [llength $lane_pins] lane pins, [llength $register_pins] other pins"
+utl::info FLW 931 [format "clk_pix root: %d lane pins, %d SRAM pins, %d clock gates, %d registers" \
+  [llength $lane_pins] [llength $sram_pins] [llength $gate_pins] [llength $register_pins]]
 if { [llength $lane_pins] != 4 } {
   utl::error FLW 932 "Expected the four lane clock pins on the clk_pix root"
 }
 
-insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net [get_nets -of_objects [get_pins u_clkrst/u_clk_pix_mux/u_cell/X]] \
-  -load_pins $lane_pins -location $here \
-  -buffer_name clk_pix_lane_root -net_name clk_pix_lanes
-insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net [get_nets -of_objects [get_pins u_clkrst/u_clk_pix_mux/u_cell/X]] \
-  -load_pins $register_pins -location $here \
-  -buffer_name clk_pix_register_root -net_name clk_pix_registers
+# ------------------------------------------------------------------------------
+# Register clusters
+# ------------------------------------------------------------------------------
 
-# The root keeps the two branch buffers and clk_pix_out
-set left [llength [get_pins -of_objects [get_nets -of_objects [get_pins u_clkrst/u_clk_pix_mux/u_cell/X]] \
-                     -filter "direction == input"]]
-if { $left != 3 } {
-  utl::error FLW 936 "clk_pix root keeps $left cell inputs, not the two branch buffers and clk_pix_out"
+# k-means on the clock pin locations, seeded on a grid over the registers'
+# bounding box so that the result does not depend on the netlist order
+set count [expr {max(1, int(ceil([llength $register_pins] / double($cluster_size))))}]
+set xs {}
+set ys {}
+foreach entry $register_pins {
+  lappend xs [lindex $entry 1]
+  lappend ys [lindex $entry 2]
+}
+set x_low  [tcl::mathfunc::min {*}$xs]
+set x_high [tcl::mathfunc::max {*}$xs]
+set y_low  [tcl::mathfunc::min {*}$ys]
+set y_high [tcl::mathfunc::max {*}$ys]
+set columns [expr {max(1, int(round(sqrt($count * ($x_high - $x_low) / max(1.0, $y_high - $y_low)))))}]
+set rows    [expr {max(1, int(ceil($count / double($columns))))}]
+set centers {}
+for {set row 0} {$row < $rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    lappend centers [list [expr {$x_low + ($column + 0.5) * ($x_high - $x_low) / $columns}] \
+                          [expr {$y_low + ($row + 0.5) * ($y_high - $y_low) / $rows}]]
+  }
 }
 
-# Nets that get a tree
-# The two branches, pclk behind its mux and every gated clock.
+for {set round 0} {$round < 25} {incr round} {
+  set members {}
+  foreach entry $register_pins {
+    lassign $entry - x y
+    set best 0
+    set best_distance 1e18
+    set index 0
+    foreach center $centers {
+      lassign $center cx cy
+      set distance [expr {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy)}]
+      if { $distance < $best_distance } {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    dict lappend members $best $entry
+  }
+  set moved 0.0
+  set next {}
+  set kept {}
+  dict for {index group} $members {
+    set center [lindex $centers $index]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $group {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set point [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+    set moved [expr {max($moved, abs([lindex $point 0] - [lindex $center 0]) + abs([lindex $point 1] - [lindex $center 1]))}]
+    lappend next $point
+    lappend kept $group
+  }
+  set centers $next
+  if { $moved < 1.0 } {
+    break
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+# Every tap is a buffer at the centre of its own loads: the tree builder
+# moves the driver of a net that it is given to its sinks' centre, and so
+# leaves these where they are. Each entry is {kind input instance point}.
+set ::trunk_taps {}
+set ::trunk_tap_index 0
+
+# insert_buffer ignores -net, with a warning, when it is given one load
+proc ::trunk_insert {cell pins point name net_name} {
+  set net [expr {[llength $pins] > 1 ? [list -net $::trunk_root] : {}}]
+  set buffer [insert_buffer -buffer_cell $cell {*}$net -load_pins $pins -location [::trunk_clear $point] \
+                -buffer_name $name -net_name $net_name]
+  return [list [sta::sta_to_db_inst $buffer] [get_pins -of_objects $buffer -filter "direction == input"]]
+}
+
+proc ::trunk_tap {kind cell entries point} {
+  set point [::trunk_clear $point]
+  set pins {}
+  foreach entry $entries {
+    lappend pins [lindex $entry 0]
+  }
+  lassign [::trunk_insert $cell $pins $point clk_pix_tap_$::trunk_tap_index clk_pix_leaf_$::trunk_tap_index] inst input
+  incr ::trunk_tap_index
+  lappend ::trunk_taps [list $kind $input $inst $point]
+}
+
+proc ::trunk_centre {entries} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $entries {
+    set sum_x [expr {$sum_x + [lindex $entry 1]}]
+    set sum_y [expr {$sum_y + [lindex $entry 2]}]
+  }
+  return [list [expr {$sum_x / [llength $entries]}] [expr {$sum_y / [llength $entries]}]]
+}
+
+foreach group $kept {
+  set xs {}
+  set ys {}
+  foreach entry $group {
+    lappend xs [lindex $entry 1]
+    lappend ys [lindex $entry 2]
+  }
+  set centre [::trunk_centre $group]
+  utl::info FLW 967 [format "Register cluster at %.0f %.0f um: %d sinks over %.0f x %.0f um" \
+    {*}$centre [llength $group] [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  ::trunk_tap registers $tap_cell $group $centre
+}
+
+# The lane pins sit on the lanes' south edges. Each gets a tap just below it,
+# so that the pin sees a sharp edge and the lane's own tree starts on time.
+# The trunk ends below the farthest lane pin, and its last buffer is that
+# lane's tap.
+set lane_pins [lsort -real -index 1 $lane_pins]
+foreach entry [lrange $lane_pins 0 end-1] {
+  lassign $entry - x y
+  ::trunk_tap lane $lane_cell [list $entry] [list $x [expr {$y - 10.0}]]
+}
+
+# Each SRAM clock pin gets a tap just outside the face that it sits on
+# (clk0 west, clk1 north in R0). The pin then sees a short wire and a sharp
+# edge, against the 150 ps clock pin slew at tt.
+foreach entry $sram_pins {
+  lassign $entry - x y inst
+  lassign [::trunk_box $inst] x0 y0 x1 y1
+  set faces [list [list [expr {$x - $x0}] [expr {$x0 - 8.0}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 8.0}] $y] \
+                  [list [expr {$y - $y0}] $x [expr {$y0 - 8.0}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 8.0}]]]
+  lassign [lindex [lsort -real -index 0 $faces] 0] - tap_x tap_y
+  ::trunk_tap sram $lane_cell [list $entry] [list $tap_x $tap_y]
+}
+
+# Each clock gate gets a tap beside it, so that every gated branch can be
+# delayed on its own after the tree is built.
+foreach entry $gate_pins {
+  lassign $entry - x y
+  ::trunk_tap gate $gate_cell [list $entry] [list $x [expr {$y + 5.0}]]
+}
+utl::info FLW 962 "clk_pix taps: [llength $kept] register clusters, [expr {[llength $lane_pins] - 1}] lanes,\
+  [llength $sram_pins] SRAM pins, [llength $gate_pins] clock gates"
+
+# ------------------------------------------------------------------------------
+# Trunk nodes
+# ------------------------------------------------------------------------------
+
+# Down the corridor, east along the spine and up to the farthest lane pin,
+# with nodes evenly spaced no more than one span apart. The lane trunk and
+# the register trunk share the nodes.
+lassign [lindex $lane_pins end] far_pin far_x far_y
+set route [list $root_point [list $corridor_x [lindex $root_point 1]] [list $corridor_x $spine_y] \
+             [list $far_x $spine_y] [list $far_x [expr {$far_y - 10.0}]]]
+set length [::trunk_length $route]
+set pieces [expr {int(ceil($length / $span))}]
+set ::trunk_nodes [::trunk_walk $route [expr {$length / $pieces}]]
+if { [llength $::trunk_nodes] <= $pieces } {
+  lappend ::trunk_nodes [lindex $route end]
+}
+set ::trunk_nodes [lrange $::trunk_nodes 0 $pieces]
+lset ::trunk_nodes end [lindex $route end]
+utl::info FLW 963 "clk_pix trunk: [llength $::trunk_nodes] nodes"
+
+# ------------------------------------------------------------------------------
+# Feeds
+# ------------------------------------------------------------------------------
+
+# A feed leaves its node along the spine to a gap between the macros that
+# its vertical run crosses, turns north or south through that gap, and ends
+# at the tap. Repeaters stand one span apart from the node on.
+proc ::trunk_gap {y_from y_to x_want} {
+  set low  [expr {min($y_from, $y_to)}]
+  set high [expr {max($y_from, $y_to)}]
+  set walls {}
+  foreach box $::trunk_macros {
+    lassign $box x0 y0 x1 y1
+    if { $y1 > $low && $y0 < $high } {
+      lappend walls [list [expr {$x0 - 5.0}] [expr {$x1 + 5.0}]]
+    }
+  }
+
+  # Overlapping macros merge into one wall
+  set merged {}
+  foreach wall [lsort -real -index 0 $walls] {
+    if { [llength $merged] && [lindex $wall 0] <= [lindex $merged end 1] } {
+      lset merged end 1 [expr {max([lindex $merged end 1], [lindex $wall 1])}]
+    } else {
+      lappend merged $wall
+    }
+  }
+  set edges [concat [list {-1e9 -1e9}] $merged [list {1e9 1e9}]]
+
+  set best $x_want
+  set best_distance 1e18
+  for {set i 1} {$i < [llength $edges]} {incr i} {
+    set left  [lindex $edges [expr {$i - 1}] 1]
+    set right [lindex $edges $i 0]
+    # The lanes stand 29.9 um apart, which leaves a 20 um channel
+    if { $right - $left < 15.0 } {
+      continue
+    }
+    set x [expr {max($left + 10.0, min($right - 10.0, $x_want))}]
+    if { $right - $left < 20.0 } {
+      set x [expr {($left + $right) / 2.0}]
+    }
+    if { abs($x - $x_want) < $best_distance } {
+      set best $x
+      set best_distance [expr {abs($x - $x_want)}]
+    }
+  }
+  return $best
+}
+
+proc ::trunk_nearest {point} {
+  lassign $point x y
+  set best 0
+  set best_distance 1e18
+  set index 0
+  foreach node $::trunk_nodes {
+    set distance [expr {abs($x - [lindex $node 0]) + abs($y - [lindex $node 1])}]
+    if { $distance < $best_distance } {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
+set feeds [lrepeat [llength $::trunk_nodes] {}]
+set gate_taps {}
+foreach tap $::trunk_taps {
+  if { [lindex $tap 0] == "gate" } {
+    lappend gate_taps $tap
+    continue
+  }
+  set node  [::trunk_nearest [lindex $tap 3]]
+  set lane  [expr {[lindex $tap 0] == "lane"}]
+  set reach [expr {$lane ? $lane_stub : $stub}]
+  lset feeds $node [concat [lindex $feeds $node] [list [list [list [lindex $tap 1]] [lindex $tap 3] $reach $lane]]]
+}
+
+# The gate taps share one feed from the lane trunk, whose last repeater
+# drives them all. The gated branches are the latest of the top's, since
+# each adds a clock gate to its tree.
+set points {}
+set pins {}
+foreach tap $gate_taps {
+  lappend points [list {} [lindex $tap 3 0] [lindex $tap 3 1]]
+  lappend pins [lindex $tap 1]
+}
+if { [llength $gate_taps] } {
+  set gate_point [::trunk_clear [::trunk_centre $points]]
+  set node [::trunk_nearest $gate_point]
+  lset feeds $node [concat [lindex $feeds $node] [list [list $pins $gate_point $stub 1]]]
+}
+
+# Each node's loads, for the register trunk and the lane trunk
+set repeater_index 0
+set repeaters {}
+set node_loads [lrepeat [llength $::trunk_nodes] {{} {}}]
+lset node_loads end 1 [list $far_pin]
+for {set n 0} {$n < [llength $::trunk_nodes]} {incr n} {
+  lassign [lindex $::trunk_nodes $n] node_x node_y
+  foreach feed [lindex $feeds $n] {
+    lassign $feed load point reach lane
+    lassign $point x y
+    set gap_x [::trunk_gap $node_y $y $x]
+    set path [list [list $node_x $node_y] [list $gap_x $node_y] [list $gap_x $y] [list $x $y]]
+    set length [::trunk_length $path]
+    if { $length <= $reach } {
+      lset node_loads $n $lane [concat [lindex $node_loads $n $lane] $load]
+      continue
+    }
+
+    # Repeaters from the tap end back to the node
+    set stops [::trunk_walk $path $span]
+    set downstream $load
+    foreach stop [lreverse $stops] {
+      set stop [::trunk_clear $stop]
+      lassign [::trunk_insert $feed_cell $downstream $stop \
+                 clk_pix_feed_$repeater_index clk_pix_feed_$repeater_index] inst input
+      set downstream [list $input]
+      incr repeater_index
+      lappend repeaters $inst
+    }
+    lset node_loads $n $lane [concat [lindex $node_loads $n $lane] $downstream]
+  }
+}
+
+# Trunk buffers from the far end back to the root, each driving its own
+# loads and the next node. The lanes and the gate feed get a trunk of their
+# own beside the register trunk: a node of the register trunk drives up to
+# 16 feeds, which cost the lanes 0.1 to 0.2 ns a stage.
+set trunk_buffers {}
+foreach lane {0 1} prefix {clk_pix_trunk clk_pix_lane_trunk} {
+  set next ""
+  for {set n [expr {[llength $::trunk_nodes] - 1}]} {$n >= 0} {incr n -1} {
+    set loads [lindex $node_loads $n $lane]
+    if { $next != "" } {
+      lappend loads $next
+    }
+    if { ![llength $loads] } {
+      continue
+    }
+    set point [lindex $::trunk_nodes $n]
+    if { $lane } {
+      set point [list [lindex $point 0] [expr {[lindex $point 1] + 10.0}]]
+    }
+    lassign [::trunk_insert $trunk_cell $loads $point ${prefix}_$n ${prefix}_$n] inst next
+    lappend trunk_buffers $inst
+  }
+}
+utl::info FLW 964 "clk_pix trunks: [llength $trunk_buffers] trunk buffers, [llength $repeaters] feed repeaters"
+
+# ------------------------------------------------------------------------------
+# test_clk feed
+# ------------------------------------------------------------------------------
+
+# test_clk enters on the south edge and reaches the clk_pix mux beside the
+# PLL across the die. As one 3.7 mm wire from the port, its delay rested on
+# that wire's parasitics, which the placement estimate and the routed top
+# do not share, and the pclk tree is matched to it. Repeaters a span apart
+# up the corridor make it mostly a buffer delay.
+set test_port  [[[$block findBTerm test_clk] getBBox] xMin]
+set test_point [list [::trunk_um $test_port] [::trunk_um [[[$block findBTerm test_clk] getBBox] yMax]]]
+set test_load  [get_pins u_clkrst/u_clk_pix_mux/u_cell/A1]
+lassign [[sta::sta_to_db_pin $test_load] getAvgXY] - load_x load_y
+set load_point [list [::trunk_um $load_x] [::trunk_um $load_y]]
+set test_y     [expr {[lindex $test_point 1] + 15.0}]
+set test_x     [::trunk_gap $test_y [lindex $load_point 1] $corridor_x]
+set test_path  [list $test_point [list $test_x $test_y] [list $test_x [lindex $load_point 1]] $load_point]
+set test_stops [::trunk_walk $test_path $span]
+set downstream $test_load
+set test_buffers {}
+set index 0
+foreach stop [lreverse $test_stops] {
+  lassign [::trunk_insert $feed_cell [list $downstream] $stop test_clk_feed_$index test_clk_feed_$index] \
+    inst downstream
+  lappend test_buffers $inst
+  incr index
+}
+utl::info FLW 965 [format "test_clk feed: %d repeaters over %.0f um to the clk_pix mux" \
+  [llength $test_buffers] [::trunk_length $test_path]]
+
+# The root keeps the first buffer of each trunk and clk_pix_out
+set left [llength [get_pins -of_objects $::trunk_root -filter "direction == input"]]
+if { $left != 3 } {
+  utl::error FLW 936 "clk_pix root keeps $left cell inputs, not the two trunks and clk_pix_out"
+}
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+# The new buffers are legalised once and then fixed, so that neither the
+# tree builder's placement nor later legalisation moves the trunk.
+set designed [concat $trunk_buffers $repeaters $test_buffers]
+foreach tap $::trunk_taps {
+  lappend designed [lindex $tap 2]
+}
+detailed_placement
+foreach inst $designed {
+  $inst setPlacementStatus FIRM
+}
+
+# Trunk and feed nets
+# Double width and spacing on the nets that the tree builder does not see
+create_ndr -name clk_pix_trunk -width {met4 0.6 met5 3.2} -spacing {met4 0.6 met5 3.2}
+set trunk_nets {}
+foreach inst $designed {
+  set net [[$inst findITerm A] getNet]
+  if { [lsearch -exact $trunk_nets $net] < 0 } {
+    lappend trunk_nets $net
+  }
+}
+foreach net $trunk_nets {
+  assign_ndr -ndr clk_pix_trunk -net [$net getName]
+}
+
+# ------------------------------------------------------------------------------
+# Leaf nets
+# ------------------------------------------------------------------------------
+
+# The tree builder gets the register taps' nets, pclk behind its mux and
+# every gated clock. The lane, SRAM and gate taps drive their pins directly.
 set tree_nets {}
+set designed_nets $trunk_nets
+foreach inst $trunk_buffers {
+  lappend designed_nets [[$inst findITerm X] getNet]
+}
+foreach tap $::trunk_taps {
+  set net [[[lindex $tap 2] findITerm X] getNet]
+  if { [lindex $tap 0] == "registers" } {
+    lappend tree_nets $net
+  } else {
+    lappend designed_nets $net
+  }
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if { [string match clk_pix_*_root* [$inst getName]] } {
-    lappend tree_nets [[$inst findITerm X] getNet]
-  } elseif { [$inst getName] == "u_clkrst/u_clk_apb_mux/u_cell" } {
+  if { [$inst getName] == "u_clkrst/u_clk_apb_mux/u_cell" } {
     lappend tree_nets [[$inst findITerm X] getNet]
   } elseif { [string match *__sdlclkp_* $master] } {
     lappend tree_nets [[$inst findITerm GCLK] getNet]
@@ -104,7 +612,7 @@ foreach inst [$block getInsts] {
     if { $net == "NULL" || [$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] != "CLOCK" } {
       continue
     }
-    if { [lsearch -exact $tree_nets $net] < 0 } {
+    if { [lsearch -exact $tree_nets $net] < 0 && [lsearch -exact $designed_nets $net] < 0 } {
       utl::warn FLW 933 "Clock pin [$inst getName]/[[$iterm getMTerm] getName] on [$net getName] gets no tree"
       incr missed
     }
