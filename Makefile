@@ -26,7 +26,7 @@ HOOKS       = $(FLOW_DIR)/scripts
         lane-synth lane-floorplan lane-place lane-cts lane-abstract \
         lane-global-route lane-route lane-final \
         lane-views top-synth top-floorplan top-place \
-        top-cts top-clock-tree top-global-route top-route top-final final signoff \
+        top-cts top-clock-tree top-global-route top-route top-final final handoff signoff \
         ci ci-model ci-bench-lane ci-bench-top ci-early-lane ci-early-top \
         ci-lane-view ci-top-plan ci-floorplan ci-reset
 
@@ -229,6 +229,11 @@ final: lane-final lane-views top-final
 top-clock-tree: top-cts lane-views
 	bash scripts/clock_tree_check.sh --tree-db $(TOP_RESULTS)/4_cts.odb \
 	  --out $(FLOW_BUILD)/clock_tree/tree_stage
+
+# Hand-off views of both levels from the final databases. RUN names the
+# runs whose databases they are, for the manifest.
+handoff: final
+	bash scripts/handoff.sh --run "$(RUN)" --out build/handoff --manifest runs/handoff_manifest.txt
 
 # ------------------------------------------------------------------------------
 # Checks and pictures

@@ -9,64 +9,172 @@ Mistassini-RAST integration
 1 Block
 =======
 
-``rast_top`` is a hard block with its own PLL. It is placed in the GPU row
-with its segment stream on the west edge, its pixel stream and forwarded
-pixel clock on the north edge, and APB, interrupt, resets and test ports on
-the south edge. Ports, registers and the access outcomes around resets are
-given in the Mistassini-RAST interface specification. Sizes, budgets and the
-floorplan are given in the Mistassini-RAST specification.
+``rast_top`` is a hard block of 4,409.1 x 3,157.9 um for the GPU row. It
+contains its own display PLL (``u_pll``, the analog team's black box), eight
+SRAM macros (sky130_sram_2kbyte_1rw1r_32x512_8) and four placements of the
+hardened lane ``rast_lane``. The segment stream enters on the west edge, the
+pixel stream and the forwarded pixel clock leave on the north edge, and APB,
+interrupt, resets and test ports are on the south edge. Ports, registers and
+the access outcomes around resets are given in the Mistassini-RAST interface
+specification. Sizes, budgets and the floorplan are given in the
+Mistassini-RAST specification.
 
-2 Supplies
-==========
+The block is not signed off. Its status and open items are listed in the
+README and in section 10. Figures in these notes come from three runs: the
+lane's layout of run lane_full_pass, the top's layout of run
+top_routed_pass (``runs/``), and the hand-off run, in which
+``scripts/handoff.sh`` wrote the views of section 9 from the final databases
+of those two runs and listed them in ``runs/handoff_manifest.txt``.
 
-Table 1 lists the supply nets that the block expects.
+2 Supplies and IR drop
+======================
+
+Table 1 lists the supply pins of the block's abstract.
 
 .. table:: Table 1 Supplies
 
-   ======  =========  ===============================================================
-   Net     Voltage    Connection
-   ======  =========  ===============================================================
-   VDD     1.8 V      met5 straps of the block's grid, joined from above
-   VSS     0 V        met5 straps of the block's grid, joined from above
-   VDDA    1.8 V      PLL supply, on dedicated straps that enter at the west edge
-                      beside the PLL; 3 mA
-   ======  =========  ===============================================================
+   ======  =======  ==================================================================
+   Pin     Voltage  Connection
+   ======  =======  ==================================================================
+   VDD     1.8 V    met5 straps, 1.6 um wide at a 27.2 um pitch, joined from above
+   VSS     0 V      met5 straps, interleaved with VDD
+   VDDA    1.8 V    PLL supply, 3 mA, on ten met5 straps of 3.2 um that end at the
+                    west edge beside the PLL. The core supply must not share them.
+   ======  =======  ==================================================================
+
+Below met5 the block has met4 straps of 1.6 um at a 27.14 um pitch and met1
+rails. The lanes' own met4 straps are joined by the top's met5 straps.
 
 The static IR drop limit of 3% on VDD and VSS is shared as 2.0% at the top
-and 1.0% in each lane. VDDA is held to 2%.
+and 1.0% in each lane, because the drops of the two levels add. VDDA is held
+to 2%. The top's analysis counts each SRAM as 10 mW, as the specification
+asks. Table 2 gives the measured drops.
+
+.. table:: Table 2 Static IR drop
+
+   ======  =========  =========  =========  =========  ================================
+   Net     Limit      Top        Lane       Sum        Runs
+   ======  =========  =========  =========  =========  ================================
+   VDD     3%         0.067%     0.008%     0.075%     top_routed_pass, lane_full_pass
+   VSS     3%         0.071%     0.009%     0.080%     top_routed_pass, lane_full_pass
+   VDDA    2%         0.030%     none       0.030%     top_routed_pass
+   ======  =========  =========  =========  =========  ================================
+
+The block drew 315.3 mW at tt on the workload, the four lanes included
+(run top_routed_pass).
 
 3 Clocks
 ========
 
-ref_clk must be a 27 MHz reference from a pad. pclk is the APB clock at up to
-50 MHz and is asynchronous to the pixel clock. clk_pix_out carries the
-90 MHz pixel clock to the display controller and is reached within 1.2 ns of
-the PLL's output pin. test_clk is the 25 MHz scan clock, used only with
-test_mode set.
+Table 3 lists the clocks by their SDC names.
 
-The budgets of the segment and pixel streams (5.0 ns in and out on s_seg,
-4.4 ns on m_pix) and of the APB (10.0 ns on pclk) count from the mean clock
-arrival at the block's own registers, not from the PLL pin or the clock
-ports. The block's SDC states them so: after the clock tree each delay has a
-reference pin at the mean arrival for the corner. The segment source and
-the display controller must therefore be clocked, through their own trees
-from clk_pix_out, so that their registers see the clock edge at the block's
-mean register arrival, within the skew that their budgets leave. Their tree
-latency from clk_pix_out is that arrival less the arrival at clk_pix_out, at
-each corner. A source clocked straight from clk_pix_out launches early by
-that latency, which eats the hold margin at the block's inputs, and a
-display controller clocked so captures early and loses setup. The
-arrivals of the signed-off layout are given in the README with the run that
-measured them.
+.. table:: Table 3 Clocks
 
-4 Start-up
+   ===========  ==========================  ===========  ====================================
+   Clock        Source                      Frequency    Use
+   ===========  ==========================  ===========  ====================================
+   ref_clk      port, west edge, from a     27 MHz       PLL reference
+                pad
+   clk_pix      PLL pin u_pll/clk_out       90 MHz       pixel domain, func
+   clk_pix_out  port, north edge            90 MHz       clk_pix forwarded to the display
+                                                         controller
+   pclk         port, south edge            50 MHz       APB, asynchronous to clk_pix
+   test_clk     port, south edge            25 MHz       scan, with test_mode 1 only
+   ===========  ==========================  ===========  ====================================
+
+Every clk_pix budget of section 4 counts from the mean arrival of clk_pix
+at the block's own registers, not from clk_pix_out. The segment source and
+the display controller must therefore be clocked through their own trees
+from clk_pix_out, so that their registers see the edge at that mean
+arrival, within the skew that their budgets leave. Their tree latency from
+clk_pix_out is the mean register arrival less the clk_pix_out arrival, at
+each corner, as Table 4 gives it. A source clocked straight from
+clk_pix_out launches early by that latency, which eats the hold margin at
+the block's inputs, and a display controller clocked so captures early and
+loses setup.
+
+.. table:: Table 4 Clock arrivals from the PLL pin, hand-off run
+
+   ==============  =================  =============  =========================
+   Corner          Mean register      clk_pix_out    Latency of the outside
+                   arrival (ns)       arrival (ns)   trees (ns)
+   ==============  =================  =============  =========================
+   ss_100C_1v60    7.442              8.028          -0.586
+   tt_025C_1v80    4.129              4.451          -0.322
+   ff_n40C_1v95    2.695              2.899          -0.204
+   ==============  =================  =============  =========================
+
+The arrivals are taken midway between early and late with the SDC's 5%
+derates, as the budgets count them, and the lanes' registers, which sit
+behind their timing views, are not counted. clk_pix_out is read at the
+output of its port buffer (output223). On this layout clk_pix_out arrives
+after the mean register arrival at every corner, so no tree from clk_pix_out
+can give the outside registers the edge that the budgets count from. It
+would need the negative latencies of Table 4, or a whole period more (10.525
+ns at ss). This is one of the open items of section 10. The flat clock-tree
+check of run top_routed_pass, with late derates only, gave 8.44 ns for
+clk_pix_out at ss.
+
+4 Port budgets
+==============
+
+Table 5 gives the input and output delays that the block's SDC states for
+the outside logic. Each counts from the rising edge of its clock at the
+mean arrival at the block's own registers (the reference pin that the SDC
+picks from the layout at each corner). The minimum delays are 0, so every
+outside register must hold its data at least until that edge. Inputs are
+driven by sky130_fd_sc_hd__buf_4 and outputs load 10 fF.
+
+.. table:: Table 5 Port budgets in functional mode
+
+   =================================================  ======  =====  =======  ========  =========
+   Ports                                              Edge    Layer  Clock    Input ns  Output ns
+   =================================================  ======  =====  =======  ========  =========
+   s_seg_tdata, s_seg_tvalid, s_seg_tlast,            west    met3   clk_pix  5.0       5.0
+   s_seg_tready
+   m_pix_tready, m_pix_tdata, m_pix_tvalid,           north   met2   clk_pix  4.4       4.4
+   m_pix_tlast, m_pix_tuser
+   apb_paddr, apb_psel, apb_penable, apb_pwrite,      south   met2   pclk     10.0      10.0
+   apb_pwdata, apb_pstrb, apb_prdata, apb_pready,
+   apb_pslverr, irq
+   scan_out                                           south   met2   clk_pix            5.0
+   =================================================  ======  =====  =======  ========  =========
+
+scan_in must be tied low in functional mode, where the SDC holds it low by
+case analysis and leaves it untimed. presetn and rst_pix_n are asynchronous.
+Each is bounded to one clk_pix period (11.111 ns) from its port, with no
+hold check, and its release is taken up by the block's reset synchronisers.
+lock from the PLL is bounded the same way. In shift and capture every budget
+of Table 5 counts from the mean test_clk arrival instead, and scan_in and
+scan_out take 10.0 ns. scan_en and test_mode are held constant in each mode.
+
+5 Start-up
 ==========
 
-After presetn rises the PLL is enabled with its 90 MHz setting two pclk
-cycles later, and the pixel domain leaves reset once lock is seen. Software
-then programs TILES_X, BACKGROUND, PAINT and FILL_RULE and starts the
-segment stream. PLL_STATUS.CLK_PIX_RESET tells whether the pixel domain is
-still in reset. The dividers may be changed only with PLL_CTRL.EN clear.
+The block starts itself from presetn. Table 6 gives the sequence.
+
+.. table:: Table 6 Start-up sequence
+
+   ====  ======================================  ==========================================
+   Step  Event                                   Time or condition
+   ====  ======================================  ==========================================
+   1     presetn rises, ref_clk and pclk run     the pclk domain leaves reset
+   2     PLL_CTRL.EN is set with REFDIV 3,       two pclk cycles after presetn rises
+         FBDIV 40 and OUTDIV 4 (90 MHz)
+   3     the PLL raises lock                     on the 64th ref_clk rising edge after
+                                                 EN, 2.37 us at 27 MHz
+   4     lock is synchronised and the clk_pix    two-flop synchronisers, release
+         domain leaves reset                     synchronous to clk_pix
+   5     software programs TILES_X, BACKGROUND,  PLL_STATUS.CLK_PIX_RESET reads 0
+         PAINT and FILL_RULE
+   6     the source sends one lead-in packet,    s_seg_tready high
+         then its first frame
+   ====  ======================================  ==========================================
+
+The dividers may be changed only while PLL_CTRL.EN is clear, and a write
+that changes them while EN is set is refused with PSLVERR. presetn alone
+restarts the PLL at 90 MHz. A fall of lock while EN is set resets the
+clk_pix domain and sets IRQ_STATUS.LOCK_LOST.
 
 After every reset of the pixel domain the block discards segment beats up to
 the first s_seg_tlast, and then whole packets until the first band of a
@@ -83,7 +191,7 @@ Otherwise a packet cut short by the source's reset runs into the next one,
 and a lead-in packet sent to a block that is not resynchronising is drawn
 as a band.
 
-5 Paint table updates
+6 Paint table updates
 =====================
 
 BACKGROUND, PAINT and FILL_RULE take effect at frame boundaries. Software
@@ -94,26 +202,302 @@ frame before it, even while that frame's bands are still being rendered.
 The source must therefore hold the next frame's first BAND beat until the
 writes for that frame have completed on the APB.
 
-6 Hand-off views
+7 Test
+======
+
+test_mode is static and set to 1 for scan. It puts test_clk on the clk_pix
+and pclk trees through clock muxes, opens every clock gate, holds the PLL
+enable low and takes every domain reset straight from its pin (rst_pix_n
+for the clk_pix domain and the lanes, presetn for pclk), so that shifted
+data never resets a chain. scan_en is 1 in shift and 0 in capture, and
+test_clk runs at 25 MHz. Every scan flop captures on the rising edge.
+
+Top chain i runs from scan_in[i] through its share of the top's flops into
+chain (i mod 2) of lane i/2, and from that lane's scan_out to scan_out[i].
+Chain 1 holds the 115 pclk flops first, then the lockup latch scan_lockup_1,
+then its clk_pix flops. The order of the flops within each part is written
+by the stitcher to ``build/flow/rast_top/scan_stitch.rpt`` and
+``build/flow/rast_lane/scan_stitch.rpt``. Table 7 gives the lengths of the
+layout of runs top_routed_pass and lane_full_pass.
+
+.. table:: Table 7 Scan chains
+
+   =====  =========  =====================  ==============  ==========  ======
+   Chain  Top flops  Top clocks             Lane chain      Lane flops  Length
+   =====  =========  =====================  ==============  ==========  ======
+   0      879        clk_pix                lane 0 chain 0  4,517       5,396
+   1      878        115 pclk, 763 clk_pix  lane 0 chain 1  4,516       5,394
+   2      878        clk_pix                lane 1 chain 0  4,517       5,395
+   3      878        clk_pix                lane 1 chain 1  4,516       5,394
+   4      878        clk_pix                lane 2 chain 0  4,517       5,395
+   5      878        clk_pix                lane 2 chain 1  4,516       5,394
+   6      878        clk_pix                lane 3 chain 0  4,517       5,395
+   7      878        clk_pix                lane 3 chain 1  4,516       5,394
+   =====  =========  =====================  ==============  ==========  ======
+
+Random data was shifted through all eight chains of the final netlists of
+both levels (scripts/scan_shift.sh, run top_routed_pass).
+
+8 Lane budgets
+==============
+
+A lane owner can close ``rast_lane`` against this section alone. Every
+clock figure is stated at ss_100C_1v60 with the 5% late derate.
+
+8.1 Outline and pins
+--------------------
+
+The lane's outline is fixed at RTL freeze, and Table 8 gives it.
+
+.. table:: Table 8 Lane outline
+
+   ===================  ====================================================
+   Item                 Value
+   ===================  ====================================================
+   Die                  920.0 x 924.8 um
+   Core                 5.52 um to 914.48 um in x, 5.44 um to 919.36 um in y
+   Routing              met1 to met4. met5 belongs to the top.
+   Supply grid          met1 rails, met4 straps of 1.6 um at a 27.14 um
+                        pitch and 13.57 um offset to the boundary, which are
+                        the VDD and VSS pins. The top joins them from met5.
+   Spacing at the top   lanes 29.9 um apart in one row across the north half
+                        (run top_routed_pass)
+   ===================  ====================================================
+
+Table 9 gives the pin sides. Every signal pin is on met2.
+
+.. table:: Table 9 Lane pins
+
+   ==========================================================  ======  =====
+   Pins                                                        Edge    Count
+   ==========================================================  ======  =====
+   clk_pix, at x = 460.0 um, the middle of the edge            south   1
+   rec_valid, rec_data, rec_seg_credit, rec_end_credit         south   163
+   rst_n, test_mode, scan_en, scan_in, scan_out, lane_index    south   9
+   pix_valid, pix_data, pix_ready                              north   34
+   ==========================================================  ======  =====
+
+8.2 Port budgets
+----------------
+
+Both sides of the boundary are registers, and the ready paths across it are
+credits. Each budget of Table 10 counts from the rising edge of clk_pix (of
+test_clk in the test modes) at the mean arrival at the lane's own
+registers, at each corner. The minimum delays are 0.
+
+.. table:: Table 10 Lane port budgets
+
+   ==================================================  =========  ==========  ===================================
+   Ports                                               Direction  Delay ns    Derivation
+   ==================================================  =========  ==========  ===================================
+   rec_valid, rec_data, pix_ready (credit in),         in         3.0         0.5 late launch + 0.7 clock to
+   scan_in, lane_index                                                        output + 1.8 top wire
+   rec_seg_credit, rec_end_credit, pix_valid,          out        2.7         0.5 early capture + 1.9 top wire +
+   pix_data, scan_out                                                         0.3 setup
+   rst_n                                               in         5.0         0.5 late launch + 0.7 clock to
+                                                                              output + 3.8 top route
+   scan_en, test_mode                                  in         0 (flow)    held by case analysis in sign-off
+   ==================================================  =========  ==========  ===================================
+
+The 0.5 ns follows from the clock split of section 8.3. Every register at
+both levels is clocked 5.0 to 5.5 ns after the PLL pin, so a top register
+runs within 0.5 ns of the lane's mean register. The lane then keeps
+11.111 - 0.33 - 3.0 = 7.78 ns from pin to register and 8.08 ns from register
+to pin. At the fast corner, where hold is judged, the window shrinks to about
+0.25 ns, which a register's clock to output covers. The lane's SDC gives
+the same budgets with a buf_4 driver, 10 fF loads, 0.33 ns of setup and
+0.05 ns of hold uncertainty.
+
+8.3 Clock tree
+--------------
+
+.. note::
+
+   The split of the 5.5 ns insertion between the top and the lanes is being
+   revised. Table 11 gives the current split, and this section will be
+   updated with the new one.
+
+Table 11 gives the lane's share of the clock budgets beside the figures
+measured on the routed layouts.
+
+.. table:: Table 11 Lane clock budgets
+
+   ==============================  ===================  ==========================  ===============
+   Budget                          Share                Measured                    Run
+   ==============================  ===================  ==========================  ===============
+   Top, PLL pin to lane clock pin  3.0 ns               3.90 to 4.27 ns             top_routed_pass
+   Lane, clk_pix pin to flop       2.0 ns, 2.5 ns       2.08 to 3.26 ns on its own  lane_full_pass
+                                   through a clock      3.65 to 3.86 ns ungated,    top_routed_pass
+                                   gate                 3.77 to 3.99 ns gated, in
+                                                        the top
+   Insertion, PLL pin to every     5.0 to 5.5 ns        6.42 to 9.26 ns             top_routed_pass
+   flop and SRAM
+   Skew, whole tree                0.7 ns               2.83 ns                     top_routed_pass
+   Skew, lane's own tree           not split from the   1.18 ns                     lane_full_pass
+                                   0.7 ns
+   Lane port registers             0.3 ns from the      0.337 ns                    lane_full_pass
+                                   lane's mean, the
+                                   sign-off limit
+   Clock pin slew at tt            150 ps, the sign-    280 ps on 5 of 9,033 pins   lane_full_pass
+                                   off limit
+   ==============================  ===================  ==========================  ===============
+
+The lane's figures inside the top were measured flat, with both netlists
+and every level's extracted parasitics (``scripts/flat_timing.sh
+--clock-tree``), counted from the top's last clock buffer.
+
+8.4 IR drop, power and timing
+-----------------------------
+
+Table 12 gives the rest of the lane's budgets. The specification sets no
+power limit for a lane. The summed drop of Table 2 adds the lane's own drop
+of run lane_full_pass to the top's, so a lane that draws more must be judged
+again in that sum.
+
+.. table:: Table 12 Lane IR drop, power and timing
+
+   ==========================  =================  ===========================  ==============
+   Budget                      Share              Measured                     Run
+   ==========================  =================  ===========================  ==============
+   Static IR drop, VDD         1.0% of 1.8 V      0.008%                       lane_full_pass
+   Static IR drop, VSS         1.0%               0.009%                       lane_full_pass
+   Power at tt, workload       none given         33.8 mW                      lane_full_pass
+   Setup at ss_100C_1v60       at least 0         +0.192 ns                    lane_full_pass
+   Hold at ff_n40C_1v95        at least 0         +0.028 ns                    lane_full_pass
+   Cells                       at most 37,000     31,676 placed                lane_full_pass
+   ==========================  =================  ===========================  ==============
+
+9 Hand-off views
 ================
 
-The Makefile builds the views of each level into build/, and Table 2 lists
-them. Until both levels are routed only the lane's LEF and Liberty, taken
-from its clock-tree database for the top's placement, are built.
+``make handoff`` runs ``scripts/handoff.sh`` on the final databases of both
+levels and writes ``build/handoff/`` with a folder for each level and one
+for the PLL. It rebuilds nothing and stops at the first step that fails or
+the first view that is missing or empty. Table 13 lists the files of a
+level, with LEVEL for rast_lane or rast_top.
 
-.. table:: Table 2 Hand-off views
+.. table:: Table 13 Hand-off files of a level
 
-   ============  ===============================================================
-   View          Content
-   ============  ===============================================================
-   GDS           layout of rast_lane and rast_top
-   LEF           abstract of rast_lane for the top, and of rast_top for the GPU
-   Liberty       timing views at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95,
-                 each written in a session of its own
-   Netlist       final Verilog netlist of each level
-   SPEF          extracted parasitics of each level and corner
-   SDC           constraints of each mode (func, shift, capture)
-   ============  ===============================================================
+   ===============================  ==================================================================
+   File                             Content
+   ===============================  ==================================================================
+   LEVEL.gds                        layout. The top's holds the lanes and the SRAMs (section 9.2)
+   LEVEL.lef                        abstract
+   LEVEL.def                        placed and routed design
+   LEVEL.v, LEVEL.pg.v              final netlist without and with supply pins. Taps and fill,
+                                    which have no signal pin, are left out.
+   LEVEL_CORNER.spef                parasitics of ss_100C_1v60 (max RC), tt_025C_1v80 (nominal)
+                                    and ff_n40C_1v95 (min), from the PDK's calibre rules
+   LEVEL_CORNER.lib                 timing view at each of the three corners
+   LEVEL_MODE.sdc                   constraints of func, shift and capture
+   rast_top_clock_arrivals.txt      the arrivals of Table 4
+   rast_top_port_arcs.rpt           the comparison of section 9.1
+   ===============================  ==================================================================
 
-The views of the PLL (views/disp_pll.lef, Liberty and behavioural model) are
-the data sheet's, as stated in the PLL data sheet.
+Each corner's SPEF and Liberty come from a session of their own, because
+with several corners loaded a view takes another corner's arcs. The lane's
+LEF, Liberty and SPEF are those of the lane-views stage of ``make final``.
+Each SDC is the mode's file of ``constraints/`` as the tool read it on the
+final layout with the ss parasitics, written by ``write_sdc``, so it needs
+no other file. Its reference pins are the registers nearest the mean clock
+arrival at ss. The written files keep no comments, and the reason for each
+exception is in the committed files. The folder ``disp_pll/`` holds the
+PLL's views (LEF, Liberty at the three corners and behavioural model) as
+the PLL data sheet gives them. ``manifest.txt`` names the commit, whether the
+tree was clean, the run and the two final databases, and gives the sha256 and
+size of every file. The script copies it to ``runs/handoff_manifest.txt``,
+which is the only hand-off file committed.
+
+9.1 Timing views
+----------------
+
+The lane's views carry setup and hold arcs to clk_pix at every input and
+clock-to-output arcs at every output. The top's views are written from the
+flow's SDC, with the test inputs free, so that they serve every mode. They
+carry arcs only for clocks that enter at a port: pclk at the APB ports,
+test_clk at the stream, APB and scan ports, and clock tree paths at ref_clk,
+pclk and test_clk. clk_pix starts at the PLL's output pin inside the
+block, so the segment and pixel stream ports have no clk_pix arc. The
+integrator times them with the budgets of Table 5 and the latencies of
+Table 4. write_timing_model also gives clk_pix_out an arc from the port to
+itself, which other readers refuse, so the script removes it. The views
+hold no derates, and the arcs at the clock ports include the SDC's buf_4
+driver. A clocked output has its late delay only, also in the ff view.
+
+The top's views were compared with flat timing of both levels (the lanes
+as netlists with their own SPEF, loaded as by ``scripts/flat_timing.sh``)
+in functional mode, setup and clock to output at ss and hold at ff. Each
+arc's value was set against the same margin measured flat, once without
+derates, as the view was written, and once with the SDC's 5% derates, as
+sign-off times the block. Table 14 gives the result of the hand-off run.
+
+.. table:: Table 14 Top Liberty against flat timing, hand-off run
+
+   ==============  =====  ============  =======  ===========  ==============  ===========
+   Ports           Check  Corner        Liberty  Flat, no     Largest         Flat with
+                                        (ns)     derate (ns)  difference      derates (ns)
+   ==============  =====  ============  =======  ===========  ==============  ===========
+   apb_paddr       setup  ss_100C_1v60  -4.203   -4.203       0.000           -3.439
+   apb_pwdata      setup  ss_100C_1v60  -4.261   -4.261       0.000           -3.494
+   apb_psel        setup  ss_100C_1v60  -5.511   -5.511       0.000           -4.816
+   apb_pwrite      setup  ss_100C_1v60  -5.813   -5.813       0.000           -5.124
+   apb_pstrb       setup  ss_100C_1v60  -6.948   -6.948       0.000           -6.316
+   apb_paddr       hold   ff_n40C_1v95  3.234    3.233        0.000           3.434
+   apb_pwdata      hold   ff_n40C_1v95  3.109    3.109        0.000           3.318
+   apb_psel        hold   ff_n40C_1v95  2.957    2.957        0.000           3.177
+   apb_pwrite      hold   ff_n40C_1v95  3.027    3.027        0.000           3.240
+   apb_pstrb       hold   ff_n40C_1v95  3.188    3.188        0.000           3.397
+   apb_prdata      clock  ss_100C_1v60  11.531   11.507       +0.089          12.082
+   apb_pready      clock  ss_100C_1v60  11.531   11.476       +0.055          12.050
+   apb_pslverr     clock  ss_100C_1v60  11.459   11.397       +0.062          11.967
+   irq             clock  ss_100C_1v60  11.442   11.415       +0.027          11.986
+   ==============  =====  ============  =======  ===========  ==============  ===========
+
+A setup or hold value is the margin that the outside must leave at the
+input, counted from the pclk edge at the port, and a clock value is the
+delay from that edge to the output. Each row gives the worst bit of its
+bus, and the largest difference is that of any one bit. Without derates
+every input arc equals flat timing, and the output arcs, read at the SDC's
+10 fF, lie up to 0.089 ns above it on the safe side, for a cause that was
+not traced. The 5% derates add up to 0.77 ns to a setup margin, 0.22 ns to
+a hold margin and 0.58 ns to an output delay, mostly on the pclk
+tree, whose test-mode delay buffers put the pclk registers about 10.0 ns
+after the port at ss. An integrator that times the view must therefore add
+its own on-chip variation on the block's arcs. The view's setup arcs of
+presetn and rst_pix_n, and its pclk arcs of scan_en, scan_in[1] and
+test_mode, have no path in functional mode, where the SDC bounds the resets
+by a maximum delay and holds the test inputs, so they were not compared.
+The test_clk arcs were not compared either.
+
+9.2 Layout
+----------
+
+The top's GDS is the flow's merged stream, which holds the lanes' and the
+SRAMs' layout (ADDITIONAL_GDS). The hand-off run checked with KLayout that
+the rast_lane cell inside it is placed four times and has the same 282,451
+shapes of its own on 9 layers, 410,726 instances and 920.0 x 924.8 um extent
+as the lane's own GDS, and that the SRAM cell is placed eight times with its
+layout. The PLL cell ``disp_pll`` is empty, because the analog team's
+layout is not part of this flow, so the integrator must merge the PLL's GDS
+in its place.
+
+10 Open items
+=============
+
+The integrator should expect these items to change in a later hand-off.
+Their figures are in the README and in ``signoff/pending``.
+
+- The top's setup and hold after routing miss in func (down to -0.90 ns on
+  55 paths at ss, -0.024 ns hold at ff) and in the test modes (hold down to
+  -0.54 ns), for an ECO on the routed top.
+- The clock budgets of section 8.3 and the clk_pix_out arrival are missed,
+  and clk_pix_out arrives after the mean register arrival (Table 4). The
+  flow after commit af62fae keeps the clk_pix_out buffers on the root, but
+  no routed pass has run with it, so Table 4 will change.
+- The top's clock port skew (1.32 ns at ss against 0.5 ns) and clock pin
+  slew (560 ps at tt on 7 pins), and the lane's (0.337 ns and 280 ps).
+- The ref_clk antenna violation at the PLL pin, and 50 DRC markers where the
+  VDDA straps end over the PLL's VDDA pin.
+- Slew and SRAM output load after routing, and nine scan ports without a
+  port buffer.
+- A whole sign-off run of the top with the mended configuration.
