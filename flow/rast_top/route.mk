@@ -31,11 +31,11 @@ export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/top_clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_clock_balance.tcl
 
 # top_clock_balance.tcl adds the lanes' own tree to each lane pin's arrival
-# and brings every top group to the middle of the lane flops. Behind a tap
-# beside the pin the lane's flops follow their first clock cell by 2.28 to
-# 3.54 ns at ss with the late derate (the tree-stage clock check), whose
-# middle, 2.91 ns, is 2.77 ns midway between early and late.
-export TOP_LANE_INSERTION = 2.80
+# and brings every top group to the middle of the lane flops. From the
+# routed lane's pin with its slow SPEF, the lane's 9,033 flops are clocked
+# 3.40 to 3.73 ns later with the late derate and 3.08 to 3.38 ns with the
+# early one, whose middles, 3.57 and 3.23 ns, average 3.40 ns.
+export TOP_LANE_INSERTION = 3.40
 
 # ------------------------------------------------------------------------------
 # Global route
