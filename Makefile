@@ -251,7 +251,7 @@ pictures: place
 	$(PYTHON_EXE) scripts/render_layout.py $(LANE_RESULTS)/3_place.odb runs/rast_lane_placed.png \
 	  --width 1000
 	$(PYTHON_EXE) scripts/render_layout.py $(TOP_RESULTS)/3_place.odb runs/rast_top_placed.png \
-	  --lef $(SRAM_LEF) $(PLL_LEF) $(LANE_LEF)
+	  --lef $(SRAM_LEF) $(PLL_LEF) $(LANE_LEF) --units
 
 pictures-final: final
 	$(PYTHON_EXE) scripts/render_layout.py $(LANE_RESULTS)/6_final.odb runs/rast_lane_routed.png \

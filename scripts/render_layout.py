@@ -29,6 +29,20 @@ SHOWN_LAYERS = [
     ("235/4",      0xffffff, 0x000000, 1),
 ]
 
+# Top units by instance name prefix, as (name, prefixes, colour). The first
+# match takes a cell, so the command processor comes ahead of the binner.
+UNITS = [
+    ("command",   ("u_binner/u_cmd/",),     0xd62728),
+    ("binner",    ("u_binner/",),           0xff7f0e),
+    ("dispatch",  ("u_dispatch/",),         0x2ca02c),
+    ("broadcast", ("u_bcast",),             0x9467bd),
+    ("packer",    ("u_packer/",),           0x1f77b4),
+    ("registers", ("u_regs/", "u_apb/"),    0x8c564b),
+]
+UNIT_LAYER = 240
+FENCE_LAYER = "237/0"
+NAME_PROPERTY = "name"
+
 
 def write_def(odb_path, def_path):
     script = def_path.with_suffix(".tcl")
@@ -39,12 +53,31 @@ def write_def(odb_path, def_path):
         sys.exit(f"render_layout: no DEF written from {odb_path}")
 
 
+def paint_units(layout, top):
+    """Copy each unit cell's outline onto its unit's layer."""
+    layers = [layout.layer(UNIT_LAYER + index, 0) for index in range(len(UNITS))]
+    counts = [0] * len(UNITS)
+    for instance in top.each_inst():
+        name = str(instance.property(NAME_PROPERTY) or "")
+        for index, (_, prefixes, _) in enumerate(UNITS):
+            if name.startswith(prefixes):
+                top.shapes(layers[index]).insert(instance.bbox())
+                counts[index] += 1
+                break
+    for (unit, _, _), count in zip(UNITS, counts):
+        print(f"render_layout: {unit} {count} cells")
+    if not any(counts):
+        sys.exit("render_layout: no cell matched a unit prefix")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("odb", type=Path)
     parser.add_argument("png", type=Path)
     parser.add_argument("--lef", nargs="*", default=[], type=Path)
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--units", action="store_true",
+                        help="colour the top's units and outline their fences")
     args = parser.parse_args()
 
     if not args.odb.is_file():
@@ -62,6 +95,10 @@ def main():
     config.macro_resolution_mode = 1
     config.cell_outline_layer = OUTLINE_LAYER
     config.lef_files = [str(path.resolve()) for path in [TECH_LEF, CELL_LEF] + args.lef]
+    if args.units:
+        config.instance_property_name = NAME_PROPERTY
+        config.produce_regions = True
+        config.region_layer = FENCE_LAYER
 
     layout = kdb.Layout()
     layout.read(str(def_path), options)
@@ -71,8 +108,15 @@ def main():
 
     view = klay.LayoutView()
     view.show_layout(layout, False)
+    shown = list(SHOWN_LAYERS)
+    if args.units:
+        paint_units(layout, top)
+        units = [(f"{UNIT_LAYER + index}/0", colour, colour, 0)
+                 for index, (_, _, colour) in enumerate(UNITS)]
+        shown += units + [(FENCE_LAYER, 0xffffff, 0x000000, 1)]
+
     view.clear_layers()
-    for source, fill, frame, dither in SHOWN_LAYERS:
+    for source, fill, frame, dither in shown:
         layer = klay.LayerPropertiesNode()
         layer.source = source
         layer.fill_color = fill
