@@ -26,7 +26,7 @@ HOOKS       = $(FLOW_DIR)/scripts
         lane-synth lane-floorplan lane-place lane-cts lane-abstract \
         lane-global-route lane-route lane-final \
         lane-views top-synth top-floorplan top-place \
-        top-cts top-clock-tree top-global-route top-route top-final final handoff signoff \
+        top-cts top-clock-tree top-global-route top-route lane-eco top-eco top-final final handoff signoff \
         ci ci-model ci-bench-lane ci-bench-top ci-early-lane ci-early-top \
         ci-lane-view ci-top-plan ci-floorplan ci-reset
 
@@ -221,6 +221,36 @@ top-final: top-route
 	$(STAGE) $(STAMPS)/top-final --inputs $(STAMPS)/top-route \
 	  --results $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
 	  --run '$(TOP_ROUTE_ORFS) do-finish && $(TOP_ROUTE_ORFS) do-gds'
+
+# ECO on the routed database of each level: repair against each corner's
+# extracted parasitics, then the change routed. Extraction moves the wires
+# that it reads, so each corner is extracted in a session of its own ahead of
+# the ECO. The stages write 5_4_eco.odb beside the route stage's result and
+# do not yet feed the finish stage: the lane's has routed clean, the top's
+# has not yet converged in its router.
+ECO_HOOKS   = $(HOOKS)/eco.tcl $(HOOKS)/eco_extract.tcl $(HOOKS)/eco_keepout.tcl \
+              $(HOOKS)/route_setup.tcl
+ECO_RUN     = run RUN_SCRIPT=$(HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+ECO_EXTRACT = run RUN_SCRIPT=$(HOOKS)/eco_extract.tcl
+ECO_STEPS   = EXTRACT_DATABASE=$(1)/5_3_fillcell.odb EXTRACT_CORNER=slow \
+                EXTRACT_SPEF=$(1)/5_4_eco_input_slow.spef \
+                $(2) $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_extract_slow \
+              && EXTRACT_DATABASE=$(1)/5_3_fillcell.odb EXTRACT_CORNER=fast \
+                EXTRACT_SPEF=$(1)/5_4_eco_input_fast.spef \
+                $(2) $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_extract_fast \
+              && $(2) $(ECO_RUN)
+
+lane-eco: lane-route
+	$(STAGE) $(STAMPS)/lane-eco --inputs $(STAMPS)/lane-route $(LANE_ROUTE_CONFIG) $(ECO_HOOKS) \
+	  $(LANE_SDC_FILES) \
+	  --results $(LANE_RESULTS)/5_4_eco.odb \
+	  --run '$(call ECO_STEPS,$(LANE_RESULTS),$(LANE_ROUTE_ORFS))'
+
+top-eco: top-route
+	$(STAGE) $(STAMPS)/top-eco --inputs $(STAMPS)/top-route $(TOP_ROUTE_CONFIG) $(ECO_HOOKS) \
+	  $(TOP_SDC_FILES) \
+	  --results $(TOP_RESULTS)/5_4_eco.odb \
+	  --run '$(call ECO_STEPS,$(TOP_RESULTS),$(TOP_ROUTE_ORFS))'
 
 final: lane-final lane-views top-final
 
