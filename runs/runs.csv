@@ -29,3 +29,4 @@ top_full_pass,rast_top,4_cts,-0.27,-1.50,-6.40,n/a,n/a,37030,n/a,n/a
 top_routed_pass,rast_top,4_cts,-0.10,-0.30,0.05,n/a,n/a,n/a,n/a,n/a
 top_routed_pass,rast_top,6_final,-3.14,-22.81,-0.54,n/a,0,40617,46.0,6343457
 top_unit_regions,rast_top,3_place,-5.67,-992,-1.01,n/a,n/a,n/a,n/a,n/a
+lane_tree_pass,rast_lane,6_final,0.25,0.00,0.02,n/a,0,31115,57.9,466831
