@@ -5,12 +5,10 @@
 Lane with a planned clock tree
 ==============================
 
-Run lane_tree_pass rebuilt the lane from its placement with the lane files of
-commit a5be3b7, with
-the scan ports chained through their port buffers and the planned clock tree
-of ``lane_clock_tree.tcl``, and ran a whole sign-off of the routed lane on
-commit 784677c. The
-command closed with::
+Run lane_tree_pass rebuilt the lane from its placement with the lane files
+of commit a5be3b7, with the scan ports chained through their port buffers and
+the planned clock tree of ``lane_clock_tree.tcl``, and ran a whole sign-off
+of the routed lane on commit 784677c. The command closed with::
 
    SIGNOFF PASS rast_lane: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
 
