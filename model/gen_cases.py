@@ -264,15 +264,16 @@ def band_packet(shapes, band, index, first, last):
 
 @dataclass
 class Case:
-    name:       str
-    registers:  model.Registers
-    packets:    list = field(default_factory=list)
-    checks:     list = field(default_factory=list)
-    writes:     list = field(default_factory=list)
-    write_beat: int = 0
-    reset_beat: int = 0
-    timed:      bool = False
-    resumed:    object = None
+    name:        str
+    registers:   model.Registers
+    packets:     list = field(default_factory=list)
+    checks:      list = field(default_factory=list)
+    writes:      list = field(default_factory=list)
+    write_beat:  int = 0
+    reset_beat:  int = 0
+    timed:       bool = False
+    resumed:     object = None
+    write_limit: int = 0
 
     def add_frame(self, shapes, bands):
         for band in range(bands):
@@ -666,6 +667,35 @@ def case_resync_presetn():
     return case_resync("resync_presetn", lambda starts, packets: starts[2] - 1)
 
 
+# Five frames of different content, none with a status bit, so that the
+# output from any first band on equals the tail of the uncut render
+def stream_frames():
+    disc = PathShape(2, [circle(14.3, 8.2, 5.5)])
+    bar = PathShape(5, [capsule(4.5, 40.2, 7.9, 4.2)])
+    ring = PathShape(3, [circle(30.6, 8.4, 6.1), circle(30.6, 8.4, 3.2)])
+    slab = PathShape(8, [stripe(6.5, 20.3, 0.5, 0, 32)])
+    dots = PathShape(12, [semicircle_disc(6 + 7.5 * k, 4 + (k % 3) * 4, 2.2) for k in range(6)])
+    frames = [([disc, bar], 2), ([ring], 1), ([slab, disc], 2), ([bar], 1), ([dots], 1)]
+    packets = []
+    for shapes, bands in frames:
+        for band in range(bands):
+            packets.append(band_packet(shapes, band, band, band == 0, band == bands - 1))
+    return packets
+
+
+# The testbench draws the reset in the first half of the stream and finds
+# the resume beat itself. A few beats can pass before the reset acts, so
+# every cut up to 60% of the stream must still leave a frame to resume at.
+STREAM_CUT = (0.25, 0.6)
+
+
+def case_resync_stream():
+    case = Case("resync_stream", registers(3, background=rgba(8, 40, 24, 255), fill_rule=1 << 12))
+    case.packets = stream_frames()
+    case.checks.append(check_resync_stream)
+    return case
+
+
 def paint_shapes():
     return [PathShape(3, [capsule(2.4, 60.3, 9.1, 6.2)]),
             PathShape(5, [circle(12.2, 16.4, 9.3)]),
@@ -679,7 +709,8 @@ def case_paint_table():
     after = registers(4, background=rgba(200, 180, 40, 255), fill_rule=1 << 3 | 1 << 12)
     after.paint = [PALETTE[(i + 5) % 16] ^ 0x00402010 for i in range(16)]
 
-    case = Case("paint_table", before)
+    # The writes must be done before the frame's last band starts to leave
+    case = Case("paint_table", before, write_limit=4 * model.LANE_PIXELS)
     case.add_frame(paint_shapes(), 2)
     case.write_beat = len(case.stream())
     case.add_frame(paint_shapes(), 2)
@@ -687,6 +718,31 @@ def case_paint_table():
     case.writes += [model.Write(model.ADDR_FILL_RULE, after.fill_rule),
                     model.Write(model.ADDR_BACKGROUND, after.background)]
     case.checks.append(check_paint_table(after))
+    return case
+
+
+# A one-band frame queued behind a long last band. The writes come after its
+# TLAST, while it still waits, and must reach only the frame after it.
+def case_paint_window():
+    before = registers(4, background=rgba(36, 12, 60, 255), fill_rule=1 << 7)
+    after = registers(4, background=rgba(220, 200, 90, 255), fill_rule=1 << 5 | 1 << 9)
+    after.paint = [PALETTE[(i + 9) % 16] ^ 0x00204080 for i in range(16)]
+
+    # The writes must be done before the last two tiles of the long band start
+    # to leave. Each holds more passes than a lane's record slots, so the
+    # dispatcher has not yet taken the one-band frame.
+    shapes = paint_shapes()
+    crowd = PathShape(7, [semicircle_disc(2.5 + 3.1 * k, 19.5 + (k % 3) * 4.2, 1.5) for k in range(20)])
+    case = Case("paint_window", before, write_limit=(8 - 2) * model.LANE_PIXELS)
+    case.packets.append(band_packet(shapes[:1], 0, 0, True, False))
+    case.packets.append(band_packet([crowd], 1, 1, False, True))
+    case.packets.append(band_packet([shapes[1], shapes[4]], 0, 0, True, True))
+    case.write_beat = len(case.stream())
+    case.packets.append(band_packet(shapes[2:3], 0, 0, True, True))
+    case.writes = [model.Write(model.ADDR_PAINT + 4 * i, after.paint[i]) for i in range(16)]
+    case.writes += [model.Write(model.ADDR_FILL_RULE, after.fill_rule),
+                    model.Write(model.ADDR_BACKGROUND, after.background)]
+    case.checks.append(check_paint_window(after))
     return case
 
 
@@ -756,7 +812,8 @@ def case_windings():
 CASES = [case_workload, case_basic, case_two_paths, case_wide, case_recirc, case_overflow_pieces,
          case_overflow_entries, case_overflow_paths, case_nested, case_format_error, case_frames,
          case_recirc_bound, case_resync_pixel_reset, case_resync_soft_reset, case_resync_presetn,
-         case_paint_table, case_row_centres, case_windings_wide, case_windings]
+         case_paint_table, case_row_centres, case_windings_wide, case_windings, case_resync_stream,
+         case_paint_window]
 
 # ----------------------------------------------------------------------------
 # Case checks
@@ -1029,6 +1086,55 @@ def check_paint_table(after):
     return check
 
 
+def check_paint_window(after):
+    def check(case, result):
+        users = [index for index, beat in enumerate(result.beats) if beat.user]
+        require(len(users) == 3, "paint window case needs three frames")
+        long_band, queued = result.bands[1], result.bands[2]
+        require(queued.band.first and queued.band.last, "the frame before the writes has more than one band")
+        require(long_band.passes >= 5 * queued.passes // 2,
+                f"the band ahead of the one-band frame takes {long_band.passes} passes, that frame {queued.passes}")
+        tiles = case.registers.tiles_x
+        for tile in (tiles - 2, tiles - 1):
+            passes = sum(1 for record in long_band.records if record.column == tile and
+                         (record.kind in (model.SEG, model.TILE) or record.kind == model.PE_PAINT and record.own))
+            require(passes >= 4, f"tile {tile} of the long band holds {passes} passes")
+        require(case.write_limit == users[1] - 2 * model.LANE_PIXELS, "write limit is not two tiles ahead of the frame")
+
+        stale = model.render([LEAD_IN] + case.stream(), case.registers)
+        require(result.beats[:users[2]] == stale.beats[:users[2]], "writes change a frame before them")
+        fresh = model.render([LEAD_IN] + case.stream()[case.write_beat:], after)
+        require(result.beats[users[2]:] == fresh.beats, "the frame after the writes does not take the new table")
+        require(all(old.data != new.data for old, new in zip(stale.beats[users[2]:], fresh.beats)),
+                "the new table does not show in every beat of its frame")
+
+        # The one-band frame drawn with the new table must look different
+        start = sum(len(packet) for packet in case.packets[:2])
+        recoloured = model.render([LEAD_IN] + case.stream()[start:case.write_beat], after)
+        changed = sum(1 for old, new in zip(result.beats[users[1]:users[2]], recoloured.beats) if old.data != new.data)
+        require(changed == users[2] - users[1], f"the new table changes {changed} beats of the one-band frame")
+    return check
+
+
+def check_resync_stream(case, result):
+    stream = case.stream()
+    starts = packet_starts(case.packets)
+    frames = [start for start in starts[:-1] if stream[start][0] >> 60 == model.OP_BAND and stream[start][0] >> 8 & 1]
+    users = [index for index, beat in enumerate(result.beats) if beat.user]
+    require(len(frames) >= 5 and len(users) == len(frames), "frame starts and first beats do not pair up")
+    require(result.status == 0 and result.dropped == 0, "the stream sets a status bit or drops pieces")
+    for start, user in zip(frames[1:], users[1:]):
+        taken = model.render([LEAD_IN] + stream[start:], case.registers)
+        require(taken.beats == result.beats[user:] and taken.status == 0 and taken.dropped == 0,
+                f"the output from stream beat {start} is not the tail of the uncut render")
+    tiles = case.registers.tiles_x * model.LANE_PIXELS
+    firsts = [tuple(beat.data for beat in result.beats[user:user + tiles]) for user in users]
+    require(len(set(firsts)) == len(firsts), "two frames open with the same tiles")
+    low, high = (int(len(stream) * bound) for bound in STREAM_CUT)
+    last = max(resume_beat(stream, beat) for beat in range(low, high))
+    require(last in frames, f"a cut in beats {low} to {high} resumes at beat {last}, after the last frame")
+
+
 def check_row_centres(case, result):
     band = result.bands[0].band
     ends = 0
@@ -1152,7 +1258,7 @@ def config_words(case, result):
         words[27] = len(result.beats)
     if case.writes:
         words[28] = case.write_beat
-        words[30] = [index for index, beat in enumerate(result.beats) if beat.user][1]
+        words[30] = case.write_limit
         words[31] = len(case.writes)
     if case.timed:
         words[29] = cycle_limit(result)

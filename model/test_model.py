@@ -15,7 +15,7 @@ CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 CASE_NAMES = ["workload", "basic", "two_paths", "wide", "recirc", "overflow_pieces",
               "overflow_entries", "overflow_paths", "nested", "format_error", "frames",
               "recirc_bound", "resync_pixel_reset", "resync_soft_reset", "resync_presetn",
-              "paint_table", "row_centres", "windings_wide", "windings"]
+              "paint_table", "row_centres", "windings_wide", "windings", "resync_stream", "paint_window"]
 
 BLACK = 0xFF000000
 WHITE = 0xFFFFFFFF

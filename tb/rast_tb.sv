@@ -518,7 +518,8 @@ module rast_tb;
     check_clk_pix_period(ref_period * 12.0 / 40.0, "after refused divider writes");
 
     run_case("basic", 25, 25);
-    run_paint_table();
+    run_paint_table("paint_table");
+    run_paint_table("paint_window");
   endtask
 
   // Windings beyond the 8-bit range, and the piece limit with west pieces
@@ -712,9 +713,11 @@ module rast_tb;
     run_case("basic", 20, 20);
     expect_register(REG_BACKGROUND, config_words[CFG_BACKGROUND]);
     run_resync("resync_pixel_reset", "rst_pix_n", 20, 20);
+    run_stream_resync("rst_pix_n");
   endtask
 
-  // PLL lock lost in mid-traffic: EN cleared, then set again
+  // PLL lock lost in mid-traffic: EN cleared, then set again. Then lock lost
+  // with EN set, which the PLL model gives on request.
   task automatic run_lock_loss();
     realtime released;
 
@@ -753,6 +756,7 @@ module rast_tb;
     expect_register(REG_IRQ_STATUS, 32'h0);
     expect_register(REG_IRQ_ENABLE, 32'h1);
     run_case("wide", 20, 20);
+    run_stream_resync("lock loss");
   endtask
 
   // Software reset written twice while held, then as a short pulse
@@ -892,15 +896,155 @@ module rast_tb;
     clear_status();
   endtask
 
+  // Beat at which the block resumes after a reset with the given beat on
+  // offer: past the first TLAST, then whole packets up to a first band
+  function automatic int resume_beat(int position);
+    while (position < u_source.count && !u_source.beats[position][64]) position++;
+    position++;
+    while (position < u_source.count) begin
+      if (u_source.beats[position][63:60] == 4'h1 && u_source.beats[position][8]) return position;
+      while (position < u_source.count && !u_source.beats[position][64]) position++;
+      position++;
+    end
+    return position;
+  endfunction
+
+  // First pixel beat of the frame that opens at a stream beat: frame starts
+  // in the stream pair up with TUSER beats in the expected pixels.
+  function automatic int frame_pixel(int beat);
+    int frames;
+    int seen;
+
+    frames = 0;
+    for (int i = 0; i < beat; i++)
+      if ((i == 0 || u_source.beats[i - 1][64]) && u_source.beats[i][63:60] == 4'h1 && u_source.beats[i][8])
+        frames++;
+    seen = 0;
+    for (int i = 0; i < u_sink.count; i++) begin
+      if (u_sink.expected[i][129]) begin
+        if (seen == frames) return i;
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A clk_pix reset with the source streaming on. The reset lands at a
+  // random beat of the first half of the stream, the source keeps its beat on
+  // offer through it, and the resume point follows from that beat.
+  task automatic run_stream_resync(string kind);
+    int unsigned random_state;
+    int          length;
+    int          cut;
+    int          offered;
+    int          resume;
+    int          resume_pixel;
+    realtime     released;
+
+    configure("resync_stream");
+    length       = config_words[CFG_STREAM_BEATS];
+    random_state = xorshift(seed_state(32'h0000_C077));
+    cut          = length / 4 + int'(random_state % (length / 4));
+    start_traffic(20, 20);
+    wait (u_source.sent >= cut);
+    @(posedge pclk);
+    note_cut({kind, " with the source streaming"});
+    u_sink.reset_expected = 1'b1;
+
+    if (kind == "rst_pix_n") begin
+      @(negedge pclk);
+      rst_pix_n = 1'b0;
+      wait_pll_status(2'b11, "rst_pix_n low");
+    end else begin
+      irq_allowed = 1'b1;
+      fork
+        u_apb.access(1'b1, REG_PAINT + 12'h20, 32'h5A5A_A5A5, 4'hF);
+      join_none
+      repeat (2) @(posedge pclk);
+      #1ns;
+      if (!u_apb.busy) fail("write to PAINT[8] completed before the lock could fall");
+      disp_pll_control::hold_unlocked = 1'b1;
+      wait (!u_apb.busy);
+      @(posedge pclk);
+      $display("write to PAINT[8] cut by the loss of lock: %s after %0d wait states",
+               u_apb.error ? "PSLVERR" : "OKAY", u_apb.waits);
+      wait_pll_status(2'b10, "lock lost with EN set");
+    end
+    u_sink.abort();
+    open_hold(1'b1);
+
+    // No beat is taken in reset, so the beat on offer is fixed by now
+    offered      = u_source.sent;
+    resume       = resume_beat(offered);
+    resume_pixel = (resume < length) ? frame_pixel(resume) : -1;
+    if (resume_pixel < 0) fail($sformatf("resync_stream: no frame left after a reset at stream beat %0d", offered));
+    u_source.hold(resume);
+
+    if (kind != "rst_pix_n") begin
+      wait_irq(1'b1, "LOCK_LOST enabled");
+      expect_register(REG_IRQ_STATUS, 32'h1);
+      expect_register(REG_PLL_CTRL, pll_word(1, 3, 40, 4));
+    end
+    expect_refused(1'b0, REG_TILES_X, '0, 4'h0, 1'b1, {kind, ", source streaming"});
+    expect_refused(1'b1, REG_PAINT + 12'h3C, 32'h0A0B_0C0D, 4'hF, 1'b1, {kind, ", source streaming"});
+    repeat (40) @(posedge pclk);
+    if (u_source.sent != offered)
+      fail($sformatf("%0d segment beats taken in clk_pix reset", u_source.sent - offered));
+
+    // Lock returns 64 reference cycles after the detector is released, so the
+    // domain stays in reset for at least 32 of them.
+    if (kind == "rst_pix_n") begin
+      close_hold("rst_pix_n, source streaming");
+      @(negedge pclk);
+      rst_pix_n = 1'b1;
+      expect_served_or_refused(REG_TILES_X, TILES_X_RESET, 32'h7F, "first cycle after rst_pix_n, source streaming");
+    end else begin
+      disp_pll_control::hold_unlocked = 1'b0;
+      released = $realtime;
+      expect_refused(1'b0, REG_TILES_X, '0, 4'h0, 1'b1, "first cycle after the lock detector is released");
+      wait_until(released + 32 * ref_period * 1ns);
+      close_hold("lock loss, source streaming");
+    end
+    wait_pll_status(2'b01, {kind, " over, source streaming"});
+
+    // LOCK_LOST holds until written, and PAINT[8] reads 0 unless the cut
+    // write was replayed
+    if (kind != "rst_pix_n") begin
+      expect_register(REG_IRQ_STATUS, 32'h1);
+      write_register(REG_IRQ_STATUS, 32'h1);
+      expect_register(REG_IRQ_STATUS, 32'h0);
+      wait_irq(1'b0, "LOCK_LOST cleared");
+      irq_allowed = 1'b0;
+    end
+    check_pixel_defaults({"after ", kind, ", source streaming"});
+
+    // Dropped beats, up to the next first band
+    wait_source_held();
+    repeat (8) @(posedge clk_pix_out);
+    @(posedge pclk);
+    expect_register(REG_STATUS, 32'h0, 32'h3);
+    expect_register(REG_DROPPED, 32'h0, 32'hFFFF);
+    $display("resync_stream: reset at stream beat %0d, %0d beats dropped after %s, resuming at stream beat %0d",
+             offered, resume - offered, kind, resume);
+
+    configure("resync_stream");
+    u_sink.reset_expected = 1'b0;
+    u_sink.start(20, -1, resume_pixel);
+    u_source.hold(-1);
+    finish_traffic();
+    clear_status();
+  endtask
+
   // The paint table is written after the TLAST of a frame's last band while
-  // that frame still renders, and must reach only the next frame.
-  task automatic run_paint_table();
+  // that band, or a band ahead of it, still waits or renders. The writes must
+  // reach only the next frame.
+  task automatic run_paint_table(string name);
     logic [43:0] writes [MAX_WRITES];
     string       path;
     int          count;
 
-    configure("paint_table");
-    path = case_file("paint_table", "writes.hex");
+    configure(name);
+    path = case_file(name, "writes.hex");
     count = config_words[CFG_WRITES];
     if (count < 1 || count > MAX_WRITES) fail($sformatf("%0d writes for %s", count, path));
     $readmemh(path, writes, 0, count - 1);
@@ -910,12 +1054,13 @@ module rast_tb;
     wait_source_held();
     for (int i = 0; i < count; i++) write_register(writes[i][43:32], writes[i][31:0]);
 
-    // Unless the frame's last band is still to come, the case proves nothing
-    if (u_sink.received > config_words[CFG_FRAME_PIXELS] - 64 * config_words[CFG_TILES_X])
-      fail($sformatf("paint_table: writes done at pixel beat %0d, after the last band of the frame began",
-                     u_sink.received));
-    $display("paint_table: %0d writes done at pixel beat %0d of %0d in the frame", count, u_sink.received,
-             config_words[CFG_FRAME_PIXELS]);
+    // Unless the bands ahead of the writes are still to come, the case proves
+    // nothing
+    if (u_sink.received > config_words[CFG_WRITE_LIMIT])
+      fail($sformatf("%s: writes done at pixel beat %0d, after beat %0d", name, u_sink.received,
+                     config_words[CFG_WRITE_LIMIT]));
+    $display("%s: %0d writes done at pixel beat %0d, limit %0d", name, count, u_sink.received,
+             config_words[CFG_WRITE_LIMIT]);
 
     for (int i = 0; i < count; i++) expect_register(writes[i][43:32], writes[i][31:0]);
     u_source.hold(-1);

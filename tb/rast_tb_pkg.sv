@@ -8,8 +8,8 @@ package rast_tb_pkg;
   // Case files
   // ---------------------------------------------------------------------------
 
-  localparam int MAX_STREAM_BEATS = 16384;
-  localparam int MAX_PIXEL_BEATS  = 32768;
+  localparam int MAX_STREAM_BEATS = 65536;
+  localparam int MAX_PIXEL_BEATS  = 524288;
   localparam int CONFIG_WORDS     = 32;
 
   localparam int CFG_STREAM_BEATS = 0;
@@ -27,7 +27,7 @@ package rast_tb_pkg;
   localparam int CFG_RESUME_PIXEL = 27;
   localparam int CFG_WRITE_BEAT   = 28;
   localparam int CFG_CYCLE_LIMIT  = 29;
-  localparam int CFG_FRAME_PIXELS = 30;
+  localparam int CFG_WRITE_LIMIT  = 30;
   localparam int CFG_WRITES       = 31;
 
   localparam int MAX_WRITES       = 32;

@@ -4,6 +4,13 @@
 
 `timescale 1ns/1ps
 
+// Testbench control. While hold_unlocked is 1 the lock detector is held
+// clear with enable still 1, and lock returns 64 reference cycles after it
+// is released. The output clock runs on at its setting.
+package disp_pll_control;
+  bit hold_unlocked;
+endpackage
+
 module disp_pll (
   input  logic       ref_clk,
   input  logic       enable,
@@ -73,6 +80,9 @@ module disp_pll (
   // Lock
   always @(posedge ref_clk or negedge enable) begin
     if (!enable) begin
+      lock_count <= 0;
+      locked     <= 1'b0;
+    end else if (disp_pll_control::hold_unlocked) begin
       lock_count <= 0;
       locked     <= 1'b0;
     end else if (settings_valid) begin
