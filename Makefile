@@ -28,7 +28,7 @@ HOOKS       = $(FLOW_DIR)/scripts
         lane-views top-synth top-floorplan top-place \
         top-cts top-clock-tree top-global-route top-route lane-eco top-eco top-final final handoff signoff \
         ci ci-model ci-bench-lane ci-bench-top ci-early-lane ci-early-top \
-        ci-lane-view ci-top-plan ci-floorplan ci-reset
+        ci-lane-view ci-top-plan ci-floorplan ci-reset ci-pll-views frame-run
 
 all: place pictures check-floorplan
 
@@ -260,6 +260,10 @@ top-clock-tree: top-cts lane-views
 	bash scripts/clock_tree_check.sh --tree-db $(TOP_RESULTS)/4_cts.odb \
 	  --out $(FLOW_BUILD)/clock_tree/tree_stage
 
+# A whole 1920 x 720 frame on the testbench, about ten minutes
+frame-run:
+	$(PYTHON_EXE) scripts/frame_run.py --out $(PROJECT_ROOT)/build/frame_run
+
 # Hand-off views of both levels from the final databases. RUN names the
 # runs whose databases they are, for the manifest.
 handoff: final
@@ -309,8 +313,12 @@ CI_TOP_PLAN  = $(CI_BUILD)/rast_top
 ci:
 	mkdir -p $$(realpath -m $(PROJECT_ROOT)/build)
 	$(MAKE) --no-print-directory --output-sync=target -j $(CI_JOBS) \
-	  ci-model ci-bench-lane ci-bench-top ci-early-lane ci-early-top ci-floorplan ci-reset
-	@echo "ci: 7 passed, 0 failed"
+	  ci-model ci-bench-lane ci-bench-top ci-early-lane ci-early-top ci-floorplan ci-reset ci-pll-views
+	@echo "ci: 8 passed, 0 failed"
+
+# PLL views against the data sheet's table of figures
+ci-pll-views:
+	$(PYTHON_EXE) scripts/pll_views_check.py
 
 # Four-state reset check in Icarus
 ci-reset:

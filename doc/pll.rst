@@ -149,3 +149,72 @@ Table 5 lists the views, which encode the figures above.
    views/disp_pll_ff.lib          Timing and power at ff_n40C_1v95
    views/disp_pll_model.sv        Behavioural model for simulation
    =============================  ===============================================
+
+7 Figures in the views
+======================
+
+Table 6 names, for each figure that the integration relies on, the file and
+line that carry it. A LEF, a Liberty file or a behavioural model has no place
+for the reference frequency, the jitter or the halo, so the top's constraints
+and floorplan scripts carry those. The model takes its output period from the
+measured ref_clk period and the dividers, and its frequency is therefore
+checked at the 27 MHz reference with the dividers that presetn loads. A file
+named with ``*`` stands for all three Liberty views, which hold the figure on
+the same lines.
+
+.. table:: Table 6 Figures in the views
+
+   ===================  ====================  ===============================  ==================  ==============================
+   Figure               Value                 File                             Line                Content
+   ===================  ====================  ===============================  ==================  ==============================
+   Reference frequency  27 MHz                constraints/rast_top_func.sdc    14                  ref_clk clock of 37.037 ns
+   Output frequency     90 MHz                constraints/rast_top_func.sdc    12                  clk_pix clock of 11.111 ns on
+                                                                                                   u_pll/clk_out
+   Output frequency     90 MHz                views/disp_pll_model.sv          64                  half period from the measured
+                                                                                                   reference period and the
+                                                                                                   dividers
+   Output frequency     90 MHz                rtl/rast_pkg.sv                  72 to 74            dividers after presetn (3, 40
+                                                                                                   and 4)
+   Output jitter        120 ps peak           constraints/rast_top_common.sdc  10                  setup uncertainty of 0.33 ns,
+                                                                                                   which includes the jitter
+   VDDA nominal         1.8 V                 views/disp_pll_tt.lib            33, 38, 44          nom_voltage, operating
+                                                                                                   conditions and voltage_map
+   VDDA lowest          1.60 V                views/disp_pll_ss.lib            33, 38, 44          as for the nominal VDDA
+   VDDA highest         1.95 V                views/disp_pll_ff.lib            33, 38, 44          as for the nominal VDDA
+   VDDA current         3 mA                  views/disp_pll_*.lib             99, 102             cell and VDDA leakage power, 3
+                                                                                                   mA at the corner's VDDA
+   VDDA pin             met4 strap, 3 um      views/disp_pll.lef               250 to 257          PIN VDDA, USE POWER
+                        wide, 5 um from the
+                        west edge
+   VDDA pin             primary power         views/disp_pll_*.lib             89                  pg_pin (VDDA)
+   Halo                 25 um                 flow/scripts/floorplan.py        31                  PLL_HALO, the keep-out placed
+                                                                                                   around the PLL
+   Halo                 25 um                 scripts/check_floorplan.py       49                  PLL_HALO, held on the placed
+                                                                                                   design
+   Halo content         no cells and no met1  flow/scripts/top_macros.tcl      18 to 20            placement blockage and met1 to
+                        to met3 routing                                                            met3 obstructions over the
+                                                                                                   keep-out
+   Size                 200 x 150 um          views/disp_pll.lef               17                  SIZE 200.000 BY 150.000
+   Size                 200 x 150 um          views/disp_pll_*.lib             83                  area of 30,000 um2
+   Signal pins          east edge, met4       views/disp_pll.lef               24 to 242           every signal pin ends at the
+                                                                                                   east edge, and the pins are
+                                                                                                   the model's ports
+   Lock output          asynchronous          views/disp_pll_*.lib             191, 192            one arc, from the rising edge
+                                                                                                   of ref_clk
+   Lock output          asynchronous          views/disp_pll_model.sv          81, 97              set by the lock counter on
+                                                                                                   ref_clk, cleared by enable
+   Lock output          asynchronous          constraints/rast_top_func.sdc    97, 98              bounded as a crossing, with no
+                                                                                                   hold check
+   Divider inputs       static while enabled  views/disp_pll_*.lib             121, 128, 136, 144  enable and the dividers, with
+                                                                                                   no setup or hold arc
+   Divider inputs       static while enabled  views/disp_pll_model.sv          106, 108            error on a divider change
+                                                                                                   while enabled
+   ===================  ====================  ===============================  ==================  ==============================
+
+``scripts/pll_views_check.py`` reads Table 6 and the files that it names, and
+fails on a row whose file disagrees with the value or holds the figure on
+other lines than those given, so the table must be edited with the views.
+Frequencies must agree within 0.1% and currents within 0.5%, and the setup
+uncertainty must be at least the jitter. The check also requires the LEF's
+signal pins to be the model's ports. The pin timing of Table 3 and the
+antenna figures of Table 4 are not checked.

@@ -52,6 +52,8 @@ step flat_timing bash scripts/flat_timing.sh "$LANE_RUN" "$TOP_RUN" "$OUT/flat_t
 step clock_tree bash scripts/flat_timing.sh --clock-tree "$LANE_RUN" "$TOP_RUN" "$OUT/clock_tree"
 step scan_shift bash scripts/scan_shift.sh "$LANE_RUN/layout/final.v" "$TOP_RUN/layout/final.v"
 step reset_check bash scripts/reset_check.sh
+step pll_views "$PYTHON" scripts/pll_views_check.py
+step frame_run "$PYTHON" scripts/frame_run.py --out build/frame_run
 
 echo
 if [ ${#failed[@]} -eq 0 ]; then
