@@ -226,31 +226,39 @@ top-final: top-route
 # extracted parasitics, then the change routed. Extraction moves the wires
 # that it reads, so each corner is extracted in a session of its own ahead of
 # the ECO. The stages write 5_4_eco.odb beside the route stage's result and
-# do not yet feed the finish stage: the lane's has routed clean, the top's
-# has not yet converged in its router.
-ECO_HOOKS   = $(HOOKS)/eco.tcl $(HOOKS)/eco_extract.tcl $(HOOKS)/eco_keepout.tcl \
-              $(HOOKS)/route_setup.tcl
+# do not yet feed the finish stage, since the top's leaves slew, setup and
+# test-mode hold misses and one antenna net.
+ECO_HOOKS   = $(HOOKS)/eco.tcl $(HOOKS)/eco_route.tcl $(HOOKS)/eco_extract.tcl \
+              $(HOOKS)/eco_keepout.tcl $(HOOKS)/route_setup.tcl
 ECO_RUN     = run RUN_SCRIPT=$(HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+ECO_ROUTE   = run RUN_SCRIPT=$(HOOKS)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
 ECO_EXTRACT = run RUN_SCRIPT=$(HOOKS)/eco_extract.tcl
+LANE_LOGS   = $(ORFS_WORK)/logs/sky130hd/rast_lane/base
+TOP_LOGS    = $(ORFS_WORK)/logs/sky130hd/rast_top/base
+
+# eco_route.tcl stops with FLW-0992 after a DRT-1231 and leaves the failing
+# nets cleared in 5_4_eco_unrouted.odb, so exactly that stop is run again.
 ECO_STEPS   = EXTRACT_DATABASE=$(1)/5_3_fillcell.odb EXTRACT_CORNER=slow \
                 EXTRACT_SPEF=$(1)/5_4_eco_input_slow.spef \
                 $(2) $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_extract_slow \
               && EXTRACT_DATABASE=$(1)/5_3_fillcell.odb EXTRACT_CORNER=fast \
                 EXTRACT_SPEF=$(1)/5_4_eco_input_fast.spef \
                 $(2) $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_extract_fast \
-              && $(2) $(ECO_RUN)
+              && $(2) $(ECO_RUN) \
+              && { $(2) $(ECO_ROUTE) \
+                   || { grep -q FLW-0992 $(3)/5_4_eco_route.log && $(2) $(ECO_ROUTE); }; }
 
 lane-eco: lane-route
 	$(STAGE) $(STAMPS)/lane-eco --inputs $(STAMPS)/lane-route $(LANE_ROUTE_CONFIG) $(ECO_HOOKS) \
 	  $(LANE_SDC_FILES) \
 	  --results $(LANE_RESULTS)/5_4_eco.odb \
-	  --run '$(call ECO_STEPS,$(LANE_RESULTS),$(LANE_ROUTE_ORFS))'
+	  --run '$(call ECO_STEPS,$(LANE_RESULTS),$(LANE_ROUTE_ORFS),$(LANE_LOGS))'
 
 top-eco: top-route
 	$(STAGE) $(STAMPS)/top-eco --inputs $(STAMPS)/top-route $(TOP_ROUTE_CONFIG) $(ECO_HOOKS) \
 	  $(TOP_SDC_FILES) \
 	  --results $(TOP_RESULTS)/5_4_eco.odb \
-	  --run '$(call ECO_STEPS,$(TOP_RESULTS),$(TOP_ROUTE_ORFS))'
+	  --run '$(call ECO_STEPS,$(TOP_RESULTS),$(TOP_ROUTE_ORFS),$(TOP_LOGS))'
 
 final: lane-final lane-views top-final
 

@@ -50,55 +50,6 @@ proc report_figures { label } {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
-# An ECO route can stop with DRT-1231 on a pin of a net that was not touched.
-# The stopped route leaves the wires of its first passes in the database,
-# shorts and all, and a new route keeps them as they are. Every net of the
-# ECO is therefore cleared again with the failing pin's net, and the router
-# started again.
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-
-proc route_detailed { } {
-  global block drc_report eco_nets
-  for { set attempt 1 } { $attempt <= 3 } { incr attempt } {
-    utl::teeStringBegin
-    set failed [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
-    set output [utl::teeStringEnd]
-    if { !$failed } {
-      break
-    }
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
-    if { $message != "DRT-1231" || [llength $pins] == 0 } {
-      error $message
-    }
-    foreach { match pin } $pins {
-      set net [[$block findITerm $pin] getNet]
-      lappend eco_nets [$net getName]
-      utl::warn FLW 972 "DRT-1231 on $pin ([$net getName]), route started again"
-    }
-    foreach name [lsort -unique $eco_nets] {
-      set net [$block findNet $name]
-      if { $net != "NULL" && [$net getWire] != "NULL" } {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  if { $failed } {
-    utl::error FLW 973 "Detailed routing still stops with DRT-1231 after three attempts"
-  }
-
-  # Markers left by the router stop the stage, since an antenna round or the
-  # GDS would only carry them on
-  if { ![file exists $drc_report] } {
-    utl::error FLW 978 "Detailed routing wrote no report $drc_report"
-  }
-  set report [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-  if { $markers > 0 } {
-    utl::error FLW 976 "Detailed routing left $markers violations, listed in $drc_report"
-  }
-}
-
 # ------------------------------------------------------------------------------
 # Parasitics and constraints
 # ------------------------------------------------------------------------------
@@ -116,7 +67,39 @@ set_propagated_clock [all_clocks]
 read_corners
 
 report_figures "Routed"
-set antennas_before [check_antennas]
+
+# The route session compares its antenna count with this one
+odb::dbIntProperty_create $block eco_antennas_before [check_antennas]
+
+# Nets with slew or capacitance violations
+# STA drops the escapes that the database keeps in bracketed instance names,
+# while port and cell pin names carry none.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -violators
+set violations [sta::redirect_string_end]
+
+set violating_nets [dict create]
+foreach line [split $violations "\n"] {
+  if { ![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line match name] } {
+    continue
+  }
+  set net   NULL
+  set inst  [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+  set bterm [$block findBTerm $name]
+  if { [string first / $name] >= 0 && $inst != "NULL" } {
+    set iterm [$inst findITerm [file tail $name]]
+    if { $iterm != "NULL" } {
+      set net [$iterm getNet]
+    }
+  } elseif { $bterm != "NULL" } {
+    set net [$bterm getNet]
+  }
+  if { $net == "NULL" } {
+    utl::error FLW 979 "No net found for the violating pin $name"
+  }
+  dict set violating_nets [$net getName] 1
+}
+utl::info FLW 978 "[dict size $violating_nets] nets with slew or capacitance violations"
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -124,12 +107,6 @@ set antennas_before [check_antennas]
 
 remove_fillers
 source $scripts_dir/route_setup.tcl
-
-# met5 carries the PLL's east pins at the top, one track a pin, as in
-# top_route_setup.tcl
-if { $::env(MAX_ROUTING_LAYER) == "met5" } {
-  set_global_routing_layer_adjustment met5 0.0
-}
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -154,7 +131,23 @@ foreach net [$block getNets] {
 # routes would come from the global router, which has none for the routed
 # nets and stops on them with RSZ-0074. Unchanged nets keep the SPEF.
 est::set_parasitics_src placement
+
+# repair_design works only on the violating nets. Left free, its margins
+# resized 4,282 cells on nets that met their limits, and legalising them
+# rerouted 29% of the nets.
+set held_nets {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && ![$net isDoNotTouch]
+       && ![dict exists $violating_nets [$net getName]] } {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
 repair_design_helper
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+
 repair_timing_helper -setup
 repair_timing_helper -hold
 report_figures "Repaired, before routing"
@@ -189,10 +182,11 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
-# Routing
+# Wires of changed nets
 # ------------------------------------------------------------------------------
 
-# Every net whose pins changed, moved or were resized loses its old wire
+# Every net whose pins changed, moved or were resized loses its old wire, and
+# eco_route.tcl routes the nets left without one
 set rewired 0
 foreach net [$block getNets] {
   if { [$net isSpecial] || [$net getWire] == "NULL" } {
@@ -213,39 +207,4 @@ foreach net [$block getNets] {
 }
 utl::info FLW 974 "[dict size $changed_insts] cells new, resized or moved, $rewired nets to reroute"
 
-# Global routing skips every net that still has its wire, so only the nets
-# cleared above and the new ones are routed
-set eco_nets {}
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] == "NULL" } {
-    lappend eco_nets [$net getName]
-  }
-}
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
-  {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
-route_detailed
-
-# Rerouted nets can break the antenna rule again. Only what the ECO added is
-# repaired, since each round costs a whole detailed route.
-set antennas_after [check_antennas]
-for { set round 1 } { $round <= 3 && $antennas_after > $antennas_before } { incr round } {
-  repair_antennas
-  route_detailed
-  set antennas_after [check_antennas]
-}
-utl::info FLW 975 "Antenna nets: $antennas_before before the ECO, $antennas_after after"
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
-# ------------------------------------------------------------------------------
-# Fill and supply pins
-# ------------------------------------------------------------------------------
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-source $scripts_dir/eco_keepout.tcl
-
-if { ![design_is_routed] } {
-  utl::error FLW 977 "Design has unrouted nets after the ECO"
-}
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb

@@ -1,0 +1,131 @@
+# ==============================================================================
+# eco_route.tcl    Routing, antenna repair and fill of the ECO
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+read_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+
+set block       [ord::get_db_block]
+set scripts_dir [file dirname [file normalize [info script]]]
+set drc_report  $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
+# A detailed route on the routed top can stop with DRT-1231 on a pin of a net
+# that the ECO did not touch. A second detailed_route in the same session
+# then keeps the markers of the stopped one and never reaches zero, so this
+# session clears the failing nets with every net that it routed, saves the
+# database in place of its input and stops. The stage's next session starts
+# from there.
+proc route_detailed { } {
+  global block drc_report eco_nets session_insts
+
+  file delete -force $drc_report
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $drc_report -verbose 1 } message]
+  set output [utl::teeStringEnd]
+
+  if { $failed } {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if { $message != "DRT-1231" || [llength $pins] == 0 } {
+      error $message
+    }
+    set cleared $eco_nets
+    foreach { match pin } $pins {
+      set net [[$block findITerm $pin] getNet]
+      utl::warn FLW 991 "DRT-1231 on $pin ([$net getName])"
+      lappend cleared $net
+    }
+    foreach inst [$block getInsts] {
+      if { ![dict exists $session_insts [$inst getName]] } {
+        foreach iterm [$inst getITerms] {
+          if { [$iterm getNet] != "NULL" && ![[$iterm getNet] isSpecial] } {
+            lappend cleared [$iterm getNet]
+          }
+        }
+      }
+    }
+    foreach net [lsort -unique $cleared] {
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+    utl::error FLW 992 "Detailed routing stopped with DRT-1231; its nets are\
+      cleared in 5_4_eco_unrouted.odb for the next session"
+  }
+
+  # Markers stop the stage, since an antenna round or the GDS would only
+  # carry them on
+  if { ![file exists $drc_report] } {
+    utl::error FLW 993 "Detailed routing wrote no report $drc_report"
+  }
+  set report [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+  if { $markers > 0 } {
+    utl::error FLW 994 "Detailed routing left $markers violations, listed in $drc_report"
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+
+source $scripts_dir/route_setup.tcl
+
+# met5 carries the PLL's east pins at the top, one track a pin, as in
+# top_route_setup.tcl
+if { $::env(MAX_ROUTING_LAYER) == "met5" } {
+  set_global_routing_layer_adjustment met5 0.0
+}
+
+# Nets without a wire are those of the ECO and of a stopped session
+set eco_nets {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] == "NULL" } {
+    lappend eco_nets $net
+  }
+}
+set session_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set session_insts [$inst getName] 1
+}
+utl::info FLW 990 "[llength $eco_nets] nets without a wire"
+
+# Global routing skips every net that still has its wire
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
+  {*}$::env(GLOBAL_ROUTE_ARGS)
+route_detailed
+
+# ------------------------------------------------------------------------------
+# Antenna repair
+# ------------------------------------------------------------------------------
+
+# Rerouted nets can break the antenna rule again. Only what the ECO added is
+# repaired, since each round costs a whole detailed route.
+set antennas_before [[odb::dbIntProperty_find $block eco_antennas_before] getValue]
+set antennas_after  [check_antennas]
+for { set round 1 } { $round <= 3 && $antennas_after > $antennas_before } { incr round } {
+  repair_antennas
+  route_detailed
+  set antennas_after [check_antennas]
+}
+utl::info FLW 995 "Antenna nets: $antennas_before before the ECO, $antennas_after after"
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# ------------------------------------------------------------------------------
+# Fill and supply pins
+# ------------------------------------------------------------------------------
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+source $scripts_dir/eco_keepout.tcl
+
+if { ![design_is_routed] } {
+  utl::error FLW 996 "Design has unrouted nets after the ECO"
+}
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
