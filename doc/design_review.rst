@@ -61,10 +61,14 @@ runs are named by their plusargs (for example ``test=workload``).
 The scan shift simulation of R8 shifted random data through all eight
 chains of the final netlists of both levels, with the PLL enable held low
 (run top_routed_pass). The flat insertion, skew and exit-port script of R11
-ran on the same netlists with extracted parasitics at ss and misses the
-budgets: the lanes' own trees give 3.65 to 3.99 ns against 2.0 ns (2.5 ns
-through a gate), and the top reaches the lane pins at 3.90 to 4.27 ns
-against 3.0 ns (README, Table 1). R10 is covered by run lane_abc_speed
+runs on the tree database of the top with placement-estimated parasitics and
+the routed lanes (``make top-clock-tree``), and on the final netlists with
+extracted parasitics. In run top_tree_pass, with the top's placed trunk and
+the lane's planned tree, skew is 0.50 ns and clk_pix_out 1.15 ns at the tree
+stage, both within their limits, but insertion reaches 7.21 ns: the top
+reaches the lane pins at 3.32 to 3.45 ns against 3.0 ns, and the lanes add
+3.43 to 3.76 ns against 2.0 ns (2.5 ns through a gate). R11 stays open
+(README, Table 1, and ``runs/lane_gate_clones.rst``). R10 is covered by run lane_abc_speed
 (placed WNS -0.32 ns, 0.00 ns after the lane's tree) and R12 by the sizing
 record and runs lane_abc_speed and top_elevation_register.
 

@@ -313,38 +313,39 @@ the same budgets with a buf_4 driver, 10 fF loads, 0.33 ns of setup and
 
 .. note::
 
-   The split of the 5.5 ns insertion between the top and the lanes is being
-   revised. Table 11 gives the current split, and this section will be
-   updated with the new one.
+   The plan's split (3.0 ns to the lane pin, 2.0 ns or 2.5 ns through a gate
+   inside the lane) stands. Neither share is met, and the total of 5.5 ns
+   is not met either (section 10).
 
 Table 11 gives the lane's share of the clock budgets beside the figures
-measured on the routed layouts.
+measured on the layouts of this release candidate.
 
 .. table:: Table 11 Lane clock budgets
 
    ==============================  ===================  ==========================  ===============
    Budget                          Share                Measured                    Run
    ==============================  ===================  ==========================  ===============
-   Top, PLL pin to lane clock pin  3.0 ns               3.90 to 4.27 ns             top_routed_pass
-   Lane, clk_pix pin to flop       2.0 ns, 2.5 ns       2.08 to 3.26 ns on its own  lane_full_pass
-                                   through a clock      3.65 to 3.86 ns ungated,    top_routed_pass
-                                   gate                 3.77 to 3.99 ns gated, in
-                                                        the top
-   Insertion, PLL pin to every     5.0 to 5.5 ns        6.42 to 9.26 ns             top_routed_pass
-   flop and SRAM
-   Skew, whole tree                0.7 ns               2.83 ns                     top_routed_pass
-   Skew, lane's own tree           not split from the   1.18 ns                     lane_full_pass
+   Top, PLL pin to lane clock pin  3.0 ns               3.32 to 3.45 ns at the      top_tree_pass
+                                                        tree stage
+   Lane, clk_pix pin to flop       2.0 ns, 2.5 ns       3.40 to 3.73 ns on its own  lane_tree_pass
+                                   through a clock      with its slow SPEF
+                                   gate
+   Insertion, PLL pin to every     5.0 to 5.5 ns        6.71 to 7.21 ns at the      top_tree_pass
+   flop and SRAM                                        tree stage
+   Skew, whole tree                0.7 ns               0.50 ns at the tree stage   top_tree_pass
+   Skew, lane's own tree           not split from the   0.31 ns                     lane_tree_pass
                                    0.7 ns
-   Lane port registers             0.3 ns from the      0.337 ns                    lane_full_pass
+   Lane port registers             0.3 ns from the      0.093 ns                    lane_tree_pass
                                    lane's mean, the
                                    sign-off limit
-   Clock pin slew at tt            150 ps, the sign-    280 ps on 5 of 9,033 pins   lane_full_pass
+   Clock pin slew at tt            150 ps, the sign-    107 ps                      lane_tree_pass
                                    off limit
    ==============================  ===================  ==========================  ===============
 
-The lane's figures inside the top were measured flat, with both netlists
-and every level's extracted parasitics (``scripts/flat_timing.sh
---clock-tree``), counted from the top's last clock buffer.
+The tree-stage figures come from ``make top-clock-tree``: the top's netlist
+from its tree database with placement-estimated parasitics, and the routed
+lanes' netlists with their slow SPEF, counted from the PLL pin at ss with
+the late derate.
 
 8.4 IR drop, power and timing
 -----------------------------

@@ -18,6 +18,8 @@ lane, `rast_lane`, is shown in `runs/rast_lane_routed.png` (run
 
 ## Status
 
+Run top_tree_pass (flow of commit 46af537, sign-off on commit 2b5aa46) ended SIGNOFF FAIL: antenna (one PLL divider net) and slack (test-mode hold up to -1.55 ns, func hold -0.056 ns at ff) fail; clocks and electrical stay open; DRC, LVS, IR, levels and 22 other checks pass. Run lane_tree_pass gave SIGNOFF PASS for rast_lane. The figures below are older where they name run top_routed_pass.
+
 The design is **not signed off**. Both levels have been taken from the RTL
 to GDS and through a whole sign-off run in func, shift and capture at every
 corner. The figures below come from the RTL of commit 24f8acb with the flow
@@ -125,6 +127,16 @@ Open:
 
 ## Known weaknesses
 
+- The clock insertion budget cannot be met with the present floorplan and
+  lane. The farthest lane pin is 5 mm of route from the PLL (3.3 to 3.4 ns
+  at ss through the trunk), and a lane tree in sky130hd needs about 1.9 ns
+  or more (`runs/lane_gate_clones.rst`), against 5.5 ns in all.
+- The top's units are placed without regions. Fences along the data flow
+  made the die slower (`runs/top_unit_regions.rst`).
+- The ECO stages (`make lane-eco`, `make top-eco`) do not yet feed the
+  finish stage, so the routed top keeps the slew, load and setup misses
+  that the repair after global route would have caught
+  (`runs/eco_top_two_session.rst`).
 - The lane is 46% over its cell estimate and the top more than twice its own
   (`runs/sizing.rst`), so the top's die is 4.4 x 3.2 mm against the plan's
   3.8 x 2.7 mm core. 9,033 scan flops a lane (twice the plan's 4,400) follow
@@ -136,25 +148,38 @@ Open:
 - The lane's limit of three recirculations is never reached at six stages:
   the review's pair at (-1, -1, 0, +1) LSB spans 512 of 1,024 and ends in its
   first pass. Only the model's test at two stages reaches the limit.
-- The testbench cannot make the PLL lose lock while enabled, and no resync
-  test keeps the source streaming through the reset.
-- The case that checks paint registers at their reset values catches the
-  old gate-level fault only from one random start in four.
+- The PLL model loses lock with EN set only on the testbench's request
+  (`disp_pll_control::hold_unlocked` in `views/disp_pll_model.sv`), and it
+  keeps clk_out running while unlocked, which the PLL data sheet does not
+  specify. No case checks clk_pix during a loss of lock.
+- The gate-level fault of the paint tables mended in commit 24f8acb shows
+  only from a start in which the clk_pix reset is already low at time zero
+  with no clock on the gated flops. From any other start the faulty RTL
+  clears the tables too, so no case at the ports can catch it from every
+  start. The start-up check caught it from both of the 16 random starts
+  that showed it (`runs/mutants.rst`, section 4). The pending and active
+  tables are loaded by each frame's first band before use, so their reset
+  values cannot be seen at the ports.
+- From random starts 4, 8, 10, 12 and 16 of the RTL every run of the bench
+  fails at start-up, because the synchronised clk_pix reset starts high
+  with its source low from time zero and falls only at the first clk_pix
+  edge. Gate-level simulation uses seeds 1 to 3 and all ones, which pass.
+- The cubic bit of the piece header (bit 6 of the `u_seg_header` word) is
+  written and never read, which leaves mutant top 8 uncaught.
 - Since the windings are 10-bit, the dispatcher's write-back saturation can
   no longer act, so a mutant that makes it wrap would survive.
-- The paint table's write window was checked in the committed bench only
-  with frames of two bands; a one-band frame behind a long band was run in a
-  scratch bench only.
 - Synthesis packs the binner's winding array and the sorter's queues into
   wider memory words, so the rtl check compares those registers only by its
   random runs (`[[retimed]]` in `signoff/rast_top.toml`). Packed arrays in
   the RTL would keep their names.
-- The stitcher leaves a second driver on each top scan_out, which
-  `top_route_setup.tcl` removes before routing, and the lanes' scan_in pins
-  are held at the RTL's 0 in the functional comparison.
+- The lanes' scan_in pins are held at the RTL's 0 in the functional
+  comparison, and the scan inputs are held low by case analysis in func
+  mode, so integration must tie them low in functional mode.
 - The scan shift simulation takes about 7 minutes, mostly Verilator's
   build, and Verilator is two-state: contention shows only in the script's
   netlist walk and in its slower Icarus option.
+- `scripts/pll_views_check.py` cites the views by line number, so an edit
+  of a cited file fails it until the table in `doc/pll.rst` is updated.
 
 ## Tools
 
@@ -177,7 +202,8 @@ It runs the model's unit tests, checks that the committed cases equal a
 fresh generation, runs `signoff` with `lock,design,bench,coverage,mutants`
 at both levels, takes the lane through global placement, runs `signoff --early` on
 both levels, holds the placed lane and the flow's settings to the floorplan
-and scan targets, and runs the four-state reset check.
+and scan targets, runs the four-state reset check and checks the PLL views
+against the data sheet's table.
 
 Other targets:
 
@@ -191,6 +217,10 @@ Other targets:
 | `make pictures` | placed layout pictures of both levels |
 | `make pictures-final` | routed layout pictures of both levels |
 | `make placed-timing` | placed timing of both levels at ss |
+| `make top-clock-tree` | the clock budgets on the top's tree database with placement-estimated parasitics and the routed lanes |
+| `make lane-eco`, `make top-eco` | the ECO on each level's routed database, written as `5_4_eco.odb` |
+| `make handoff RUN=name` | hand-off views of both levels in `build/handoff/` and `runs/handoff_manifest.txt` |
+| `make frame-run` | a whole 1920 x 720 frame on the testbench, `FIGURE cycles_per_frame` |
 
 `build/` may be a link to a folder elsewhere. Every stage is redone when the
 content of its inputs changes.
