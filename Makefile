@@ -217,18 +217,23 @@ top-route: top-global-route
 	  --results $(TOP_RESULTS)/5_route.odb \
 	  --run '$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
 
-top-final: top-route
-	$(STAGE) $(STAMPS)/top-final --inputs $(STAMPS)/top-route \
+# The top finishes from its ECO: 5_4_eco.odb takes the place of 5_route.odb,
+# which the finish stage reads. The ECO reads 5_3_fillcell.odb, so a rerun
+# starts from the routed database again.
+top-final: top-eco
+	$(STAGE) $(STAMPS)/top-final --inputs $(STAMPS)/top-eco \
 	  --results $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
-	  --run '$(TOP_ROUTE_ORFS) do-finish && $(TOP_ROUTE_ORFS) do-gds'
+	  --run 'cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb \
+	         && $(TOP_ROUTE_ORFS) do-finish && $(TOP_ROUTE_ORFS) do-gds'
 
-# ECO on the routed database of each level: repair against each corner's
-# extracted parasitics, then the change routed. Extraction moves the wires
-# that it reads, so each corner is extracted in a session of its own ahead of
-# the ECO. The stages write 5_4_eco.odb beside the route stage's result and
-# do not yet feed the finish stage, since the top's leaves slew, setup and
-# test-mode hold misses and one antenna net.
-ECO_HOOKS   = $(HOOKS)/eco.tcl $(HOOKS)/eco_route.tcl $(HOOKS)/eco_extract.tcl \
+# ECO on the routed database of each level: clock trims, repair against each
+# corner's extracted parasitics, then the change routed. Extraction moves the
+# wires that it reads, so each corner is extracted in a session of its own
+# ahead of the ECO. The stages write 5_4_eco.odb beside the route stage's
+# result. The top's feeds its finish stage. The lane's does not: the lane
+# passes sign-off on its routed database, and a new lane database would
+# rerun the top from its clock tree.
+ECO_HOOKS   = $(HOOKS)/eco.tcl $(HOOKS)/eco_route.tcl $(HOOKS)/eco_extract.tcl $(HOOKS)/tie_padding.tcl \
               $(HOOKS)/eco_keepout.tcl $(HOOKS)/route_setup.tcl
 ECO_RUN     = run RUN_SCRIPT=$(HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 ECO_ROUTE   = run RUN_SCRIPT=$(HOOKS)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route

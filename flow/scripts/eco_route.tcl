@@ -104,11 +104,15 @@ route_detailed
 # Antenna repair
 # ------------------------------------------------------------------------------
 
-# Rerouted nets can break the antenna rule again. Only what the ECO added is
-# repaired, since each round costs a whole detailed route.
+# Rerouted nets can break the antenna rule again. Any net that breaks it is
+# repaired, since comparing counts with the routed input let a new net take
+# the place of one that the ECO mended. Each round costs a whole detailed
+# route, so the rounds stop once one leaves the count where it was.
 set antennas_before [[odb::dbIntProperty_find $block eco_antennas_before] getValue]
 set antennas_after  [check_antennas]
-for { set round 1 } { $round <= 3 && $antennas_after > $antennas_before } { incr round } {
+set previous -1
+for { set round 1 } { $round <= 3 && $antennas_after > 0 && $antennas_after != $previous } { incr round } {
+  set previous $antennas_after
   repair_antennas
   route_detailed
   set antennas_after [check_antennas]
