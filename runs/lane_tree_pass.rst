@@ -59,3 +59,12 @@ Every other check passed as in run lane_full_pass: LVS, DRC, antenna, IR drop
 cycles a pair), coverage (100% of lines, 99.3% of branches) and mutants (28 of
 30, the same survivors 0 and 14). The ECO stage (``make lane-eco``) was not
 part of this run.
+
+3 Whole run on commit f65ff40
+=============================
+
+Run lane_final_pass repeated the whole sign-off of the same routed lane on
+commit f65ff40, whose lane files equal those of a5be3b7, with the bench,
+tests and configuration as they stand at that commit. It closed with the
+same line, ``SIGNOFF PASS rast_lane: 28 passed``, and wrote the same 13
+figures to ``runs/signoff.csv`` (setup +0.251 ns, hold +0.022 ns, 31.73 mW).

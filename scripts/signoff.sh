@@ -10,9 +10,11 @@ cd "$(dirname "$0")/.."
 
 JOBS=${SIGNOFF_JOBS:-8}
 PYTHON=${PYTHON_EXE:-python3}
-OUT=build/signoff/own
-LANE_RUN=build/signoff/rast_lane
-TOP_RUN=build/signoff/rast_top
+# LANE_RUN and TOP_RUN name the sign-off runs to make and read; OWN_ONLY=1
+# reads existing runs and makes only the own checks.
+OUT=${OWN_OUT:-build/signoff/own}
+LANE_RUN=${LANE_RUN:-build/signoff/rast_lane}
+TOP_RUN=${TOP_RUN:-build/signoff/rast_top}
 LANE_RESULTS=build/flow/orfs/results/sky130hd/rast_lane/base
 TOP_RESULTS=build/flow/orfs/results/sky130hd/rast_top/base
 mkdir -p "$OUT"
@@ -36,8 +38,10 @@ step() {
 # ------------------------------------------------------------------------------
 
 # The lane first: the top's levels check reads the lane's run.
-step signoff_lane signoff run signoff/rast_lane.toml -j "$JOBS" --out "$LANE_RUN"
-step signoff_top  signoff run signoff/rast_top.toml  -j "$JOBS" --out "$TOP_RUN"
+if [ "${OWN_ONLY:-0}" != 1 ]; then
+  step signoff_lane signoff run signoff/rast_lane.toml -j "$JOBS" --out "$LANE_RUN"
+  step signoff_top  signoff run signoff/rast_top.toml  -j "$JOBS" --out "$TOP_RUN"
+fi
 
 # ------------------------------------------------------------------------------
 # Own checks

@@ -366,11 +366,14 @@ global_connect
 # Antenna drivers at the PLL
 # ------------------------------------------------------------------------------
 
-# A net into a PLL pin crosses the 25 um halo on met4 alone, since met1 to
-# met3 are blocked there, and a diode outside the halo reaches that met4
-# piece only through met5. Where check_antennas flags a PLL pin, a buffer
-# just outside the halo, in line with the pin, drives the pin alone, so that
-# its output diffusion protects the short wire across the halo.
+# A net into a PLL pin crosses the 25 um halo on met4 and met5 alone, since
+# met1 to met3 are blocked there. Where check_antennas flags a PLL pin, a
+# buffer just outside the halo, in line with the pin, drives the pin alone,
+# so that the gate no longer sees the long route and its diodes. On the
+# routed top this took u_pll/fbdiv[0] from 491.9 to 464.7 against 400 and no
+# further: the free met5 track across the halo lies 53 um south of the pin,
+# and the wire descends to it on met4 inside the halo, which joins the
+# buffer's diffusion only through met5.
 set antenna_report $::env(REPORTS_DIR)/5_4_eco_input_antennas.log
 odb::dbIntProperty_create $block eco_antennas_before [check_antennas -report_file $antenna_report]
 if { [info exists ::env(FLOORPLAN_DATA)] } {

@@ -125,6 +125,9 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 # ------------------------------------------------------------------------------
 
 filler_placement $::env(FILL_CELLS)
+# Legality without the tie cells' padding, as in eco.tcl: one routed tie
+# cell (u_lane0_10) abuts a diode that the route stage placed
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 check_placement
 global_connect
 source $scripts_dir/eco_keepout.tcl
