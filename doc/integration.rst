@@ -325,14 +325,14 @@ measured on the layouts of this release candidate.
    ==============================  ===================  ==========================  ===============
    Budget                          Share                Measured                    Run
    ==============================  ===================  ==========================  ===============
-   Top, PLL pin to lane clock pin  3.0 ns               3.32 to 3.45 ns at the      top_tree_pass
-                                                        tree stage
+   Top, PLL pin to lane clock pin  3.0 ns               2.71 to 2.86 ns routed,     top_eco_pass
+                                                        flat at ss
    Lane, clk_pix pin to flop       2.0 ns, 2.5 ns       3.40 to 3.73 ns on its own  lane_tree_pass
                                    through a clock      with its slow SPEF
                                    gate
-   Insertion, PLL pin to every     5.0 to 5.5 ns        6.71 to 7.21 ns at the      top_tree_pass
-   flop and SRAM                                        tree stage
-   Skew, whole tree                0.7 ns               0.50 ns at the tree stage   top_tree_pass
+   Insertion, PLL pin to every     5.0 to 5.5 ns        5.93 to 6.74 ns routed,     top_eco_pass
+   flop and SRAM                                        flat at ss
+   Skew, whole tree                0.7 ns               0.81 ns routed, flat at ss  top_eco_pass
    Skew, lane's own tree           not split from the   0.31 ns                     lane_tree_pass
                                    0.7 ns
    Lane port registers             0.3 ns from the      0.093 ns                    lane_tree_pass

@@ -10,120 +10,96 @@ level, `rast_top`, around the lane partition `rast_lane`.
 
 ![Routed top](runs/rast_top_routed.png)
 
-The picture is the routed top level, `rast_top`, from run
-`top_routed_pass`: the PLL in the northwest corner, the four lanes along the
+The picture is the routed top level, `rast_top`, after its ECO (run
+`top_eco_pass`): the PLL in the northwest corner, the four lanes along the
 north edge and the eight SRAMs in two rows in the south half. The routed
-lane, `rast_lane`, is shown in `runs/rast_lane_routed.png` (run
-`lane_full_pass`).
+lane, `rast_lane`, is shown in `runs/rast_lane_routed.png` (the lane of
+run `lane_tree_pass`, signed off again in run `lane_final_pass`). Both
+pictures were rendered by `make pictures-final`.
 
 ## Status
 
-Run top_tree_pass (flow of commit 46af537, sign-off on commit 2b5aa46) ended SIGNOFF FAIL: antenna (one PLL divider net) and slack (test-mode hold up to -1.55 ns, func hold -0.056 ns at ff) fail; clocks and electrical stay open; DRC, LVS, IR, levels and 22 other checks pass. Run lane_tree_pass gave SIGNOFF PASS for rast_lane. The figures below are older where they name run top_routed_pass.
+The design is **not signed off**. The figures of this file come from runs
+`lane_final_pass` (sign-off on commit f65ff40 of the lane of run
+`lane_tree_pass`, whose lane files are those of commit a5be3b7) and
+`top_eco_pass` (the top of run `top_tree_pass`, flow of commit 46af537,
+through the ECO and finish stages and sign-off with the flow of commit
+5915771). The RTL is that of commit 24f8acb in both.
 
-The design is **not signed off**. Both levels have been taken from the RTL
-to GDS and through a whole sign-off run in func, shift and capture at every
-corner. The figures below come from the RTL of commit 24f8acb with the flow
-of commit 2c4366b (top) and b890009 (lane), in runs `lane_full_pass` and
-`top_routed_pass` (`runs/`). The lane's layout was built from commit
-2531ec4, whose lane files equal those of 24f8acb, and its second whole run
-was made on 24f8acb.
-
-- `rast_lane`: SIGNOFF OPEN. Every check passes but two clock figures, the
-  port skew at ss and the clock pin slew at tt, which stand in
-  `signoff/pending`.
-- `rast_top`: SIGNOFF FAIL. Three checks (structure, equiv, rtl) failed on
-  faults of the sign-off configuration, which were mended after the run and
-  pass in a partial run of those three checks (`top_config`). The rest that
-  failed are antenna (one net), drc (50 markers at the VDDA straps' ends),
-  slack, clocks and electrical, listed with their figures in
-  `signoff/pending` for the next whole run, which has not been made. The
-  levels check is open only because the lane's run is OPEN.
-
-The RTL is ready to freeze: the last change (commit 24f8acb) opens three
-clock gates in reset, for the gate-level fault of run `lane_full_pass`, and
-no run since has called for another. The outlines that the utilisation
-targets give from the measured area (R12) are:
-
-| Level | Die | Core | Utilisation |
-|---|---|---|---|
-| `rast_lane` | 920.0 x 924.8 um, 850,816 um2 | 909.0 x 913.9 um, 830,717 um2 | 50% of standard cells at floorplan, 59.1% at sign-off (taps, repair and tree) |
-| `rast_top` | 4,409.1 x 3,157.9 um (1.40:1), 13.92 mm2 | 4,388.9 x 3,136.2 um | 44% at floorplan, counting the SRAMs, the PLL and the four lane outlines; 46% routed |
+- `rast_lane`: SIGNOFF PASS, 28 checks passed (run `lane_final_pass`).
+- `rast_top`: SIGNOFF FAIL, 26 checks passed (DRC, LVS, IR, crossings, bench, gate-level simulation, coverage, mutants, levels among them); slack and clocks failed, antenna and electrical open (run `top_eco_pass`). The failures of slack and clocks (two scan outputs, five test-mode hold paths at ff, clock pin slew) were added to `signoff/pending` after the run had read it, so the run counts them as failed; every failure of the run now has its row, and no whole run has been made since.
 
 Table 1 gives the targets against the results. Each figure names its run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pixel clock | 90 MHz (11.111 ns) at ss_100C_1v60 | lane: setup +0.192 ns at ss, hold +0.028 ns at ff. Top: setup -0.90 ns on 55 paths and -3.14 ns from scan_in[1] in func at ss; hold -0.024 ns in func at ff and -0.54 ns in the test modes | `lane_full_pass`, `top_routed_pass` |
-| Flat timing, both levels | as above | func setup -2.78 ns at ss (153 endpoints), func hold -0.16 ns at ff, test-mode hold -0.86 ns at ss and -0.47 ns at ff (`scripts/flat_timing.sh`) | `top_routed_pass` |
-| Throughput | at most 64.2 cycles a pair | 64.0 | bench `test=workload` |
-| Lane cells | 37,000 planned | 27,079 at synthesis, 31,676 placed with taps and tree | `lane_full_pass` |
-| Top cells | 28,000 planned | 40,617 routed (4,029 of them diodes), besides 13 macros and 105,767 taps | `top_routed_pass` |
-| Coverage | 90% of lines and branches | lane 100% and 99.3%, top 98.3% and 97.1% | `lane_full_pass`, `top_routed_pass` |
-| Mutants | 85% caught, 70% in control logic | lane 28 of 30, top 27 of 30; 20 of 20 each | `runs/mutants.rst`, `top_routed_pass` |
-| Clock insertion | PLL pin to every flop and SRAM at most 5.5 ns | latest sink 9.26 ns, earliest 6.42 ns at ss, flat with extracted parasitics (`scripts/flat_timing.sh --clock-tree`) | `top_routed_pass` |
-| Lane insertion (R11) | 2.0 ns, 2.5 ns through a gate | 3.65 to 3.86 ns ungated, 3.77 to 3.99 ns gated, counted from the top's last clock buffer; top to lane pin 3.90 to 4.27 ns against 3.0 ns | `top_routed_pass` |
-| Skew, clk_pix_out | 0.7 ns, 1.2 ns | skew 2.83 ns, clk_pix_out 8.44 ns | `top_routed_pass` |
-| Router, antenna, DRC, LVS | clean | lane: clean. Top: router 0 violations, LVS clean, one antenna net (ref_clk, ratio 719 against 400), 50 markers of m5.1 and m5.2 at the east ends of the VDDA met5 straps over the PLL | `lane_full_pass`, `top_routed_pass` |
-| IR drop | VDD and VSS 3% over both levels (top 2%, lane 1%), VDDA 2% | summed over both levels: VDD 0.075%, VSS 0.080%, VDDA 0.030% (top 0.067%, 0.071% and 0.030%; lane 0.008% and 0.009%) | `lane_full_pass`, `top_routed_pass` |
-| Scan | eight chains, lockup latch, shift simulation | eight chains of 5,394 to 5,396 flops through both levels, one lockup latch; random data shifted through all eight on the final netlists of both levels | `top_routed_pass` |
-| Power | none given | lane 33.8 mW, top 315.3 mW with the four lanes, at tt on the workload | `lane_full_pass`, `top_routed_pass` |
+| Pixel clock | 90 MHz (11.111 ns) at ss_100C_1v60 | lane: setup +0.251 ns at ss, hold +0.022 ns at ff. Top: setup -0.51 ns on 21 endpoints in func at ss (-1.54 ns before the ECO), -0.25 ns on two scan outputs; hold +0.145 ns at ss and +0.044 ns at ff in func, -0.017 ns on 5 s_seg inputs at ff in the test modes | `lane_final_pass`, `top_eco_pass` |
+| Flat timing, both levels | as above | func setup -0.51 ns at ss on 156 endpoints, among them recovery -0.36 ns into lane 1, which only flat timing sees; func hold +0.022 ns at ff; shift and capture setup +0.262 ns at ss, hold +0.017 ns at ff (`scripts/flat_timing.sh`) | `top_eco_pass` |
+| Throughput | at most 64.2 cycles a pair | 64.0 | bench `test=workload` in both runs |
+| Frame | 1.04 M cycles (11.5 ms at 90 MHz) | 1,038,864 cycles, 1920 x 720 at three pieces a tile | `runs/frame_run.rst` |
+| Lane cells | 37,000 planned | 27,079 at synthesis, 31,115 placed with taps and tree | `lane_final_pass` |
+| Top cells | 28,000 planned | 29,077 at synthesis, 40,850 placed with the ECO, besides 13 macros and the taps | `top_eco_pass` |
+| Coverage | 90% of lines and branches | lane 100% and 99.3%, top 98.5% and 97.6% | `lane_final_pass`, `top_eco_pass` |
+| Mutants | 85% caught, 70% in control logic | lane 28 of 30, top 27 of 30; 20 of 20 each | `lane_final_pass`, `top_eco_pass`, `runs/mutants.rst` |
+| Clock insertion | PLL pin to every flop and SRAM at most 5.5 ns | latest sink 6.74 ns, earliest 5.93 ns at ss in func mode, flat with extracted parasitics (`scripts/flat_timing.sh --clock-tree`) | `top_eco_pass` |
+| Lane insertion (R11) | 2.0 ns, 2.5 ns through a gate | 3.40 to 3.73 ns from the lane's pin on the routed lane alone; top to lane pin 2.71 to 2.86 ns (lanes 3.43 to 3.77 ns in place) against 3.0 ns | `lane_tree_pass`, `top_eco_pass` |
+| Skew, clk_pix_out | 0.7 ns, 1.2 ns | skew 0.81 ns, clk_pix_out 1.12 ns | `top_eco_pass` |
+| Port skew, clock pin slew | 0.3 ns (lane), 0.5 ns (top) at ss; 150 ps at tt | lane 0.093 ns and 107 ps; top port skew within 0.5 ns in func and 1.2 ns in the test modes (the ECO trimmed the pclk chain and the late taps), clock pin slew 279 ps on 22 pins at tt | `lane_final_pass`, `top_eco_pass` |
+| Router, antenna, DRC, LVS | clean | lane: clean. Top: router 0 violations, LVS clean, one antenna net (u_pll/fbdiv[0], ratio 464.7 against 400), DRC clean (236 KLayout rules, 0 markers) | `lane_final_pass`, `top_eco_pass` |
+| IR drop | VDD and VSS 3% over both levels (top 2%, lane 1%), VDDA 2% | summed over both levels (`scripts/ir_sum.py`): VDD 0.076%, VSS 0.079%, VDDA 0.029% (top 0.067%, 0.071% and 0.029%; lane 0.009% and 0.008%) | `lane_final_pass`, `top_eco_pass` |
+| Scan | eight chains, lockup latch, shift simulation | eight chains through both levels, one lockup latch; random data shifted through all eight on the final netlists of both levels (`scripts/scan_shift.sh`) | `top_eco_pass` |
+| Power | none given | lane 31.7 mW, top 307.8 mW with the four lanes, at tt on the workload | `lane_final_pass`, `top_eco_pass` |
 
 ## Closed and open
 
 Closed:
 
-- The specification, the interface specification, the PLL data sheet, the
-  integration notes and the review table (`doc/`), with the six cases of the
-  second review (R17 to R22).
-- The reference model (`model/`) and 19 generated cases (`tests/cases/`).
-- The RTL of both levels (`rtl/`), ready to freeze, and the testbench
-  (`tb/`), twelve runs with the directed cases of the second review inside
-  them.
-- Both levels from RTL to GDS with `make final`: scan stitching on the
-  global placement, the lane's views at three corners each from a session
-  of its own, the top's clock mux beside the PLL, its split clk_pix root and
-  the pclk delay that matches the two trees in the test modes, routing,
-  antenna repair and GDS.
-- A whole sign-off run of each level (`runs/lane_full_pass.rst`,
-  `runs/top_routed_pass.rst`).
-- The own checks in `make signoff` (`scripts/signoff.sh`), each run on the
-  final databases and netlists of both levels: floorplan and utilisation
-  (pass at both levels), flat timing with every corner's SPEF (fail, see
-  Table 1), the clock budgets (fail, see Table 1), the scan shift
-  simulation (pass), the four-state reset check (pass) and the summed IR
-  drop (`scripts/ir_sum.py`, pass).
+- The specification, the interface specification, the PLL data sheet with
+  the table of its views (`doc/pll.rst`), the integration notes and the
+  review table (`doc/`).
+- The reference model (`model/`) and 21 generated cases (`tests/cases/`).
+- The RTL of both levels (`rtl/`), frozen at commit 24f8acb, and the
+  testbench (`tb/`), twelve runs, with the whole-frame run
+  (`make frame-run`).
+- Both levels from RTL to GDS with `make final`: scan stitching through the
+  port buffers, the lane's planned clock tree and its views at three
+  corners each from a session of its own, the top's placed clk_pix trunk
+  with its taps balanced at the tree stage, the pclk delay chain for the
+  test modes, routing, antenna repair, and at the top an ECO on the routed
+  database (clock trims, leaf splits, repair, incremental routing) that
+  feeds the finish stage and GDS.
+- The lane: SIGNOFF PASS (run `lane_final_pass`).
+- `make handoff`, which writes the hand-off views of both levels.
+- The own checks of `make signoff` (`scripts/signoff.sh`), run on the
+  final databases and the runs `lane_final_pass` and `top_eco_pass`
+  (`OWN_ONLY=1`, `build/signoff/own_eco_pass`): floorplan and utilisation of
+  both levels, scan shift simulation, four-state reset check, PLL views and
+  summed IR drop pass; flat timing and the clock budgets fail (Table 1,
+  `signoff/pending`). The whole-frame run was not repeated on this RTL; its
+  figure is from `runs/frame_run.rst`.
 
 Open:
 
-- A whole sign-off run of the top with the mended configuration and the
-  pending rows; the last whole run predates both.
-- The top's setup and hold after routing. The repair after global route is
-  skipped at the top, so 55 paths (50 between registers, 5 from the s_seg
-  and m_pix ports) miss setup by up to 0.90 ns in func at ss, and the functional-mode budget of the scan inputs is not in
-  the flow's SDC (scan_in[1], -3.14 ns). The pclk tree's delay buffers were
-  matched at ss with placement parasitics and are up to 0.5 ns late on the
-  routed top, which leaves hold misses of up to -0.54 ns in the test modes.
-  All of them are for an ECO stage on the routed top, which does not exist
-  yet.
-- The clock budgets (R11). The tree builder moves each branch root back to
-  the centre of its sinks, so the register branch starts 2.8 ns of repair
-  buffers from the PLL and then runs ten clkbuf_16 levels; the lanes' own
-  trees add 3.7 to 4.0 ns; clk_pix_out is driven from a leaf of the
-  register branch, because top_clock_trunk.tcl moved its buffer there with
-  the registers. The register branch wants a trunk of its own placed from
-  the PLL. The flow after commit af62fae keeps the clk_pix_out buffers on
-  the root (mux, buf_4 and port buffer within 50 um of each other in a
-  trial of the tree stage on this placement), but no routed pass has run
-  with it yet.
-- The top's clock port skew (1.32 ns at ss against 0.5 ns, the dispatcher's
-  gated paint table) and clock pin slew (560 ps at tt on 7 pins), and the
-  lane's (0.337 ns against 0.3 ns; 280 ps on 5 pins).
-- The ref_clk antenna violation at the PLL pin, and the m5.1 and m5.2
-  markers where the VDDA straps end over the PLL's VDDA pin.
-- Slew (up to 3.46 ns on 2,295 pins at ss) and SRAM output load (up to
-  46 fF against 27.6 fF on 28 pins) after routing, for the same ECO's
-  repair, and nine scan ports without a port buffer.
-- Mutant survivors: top 4, 8 and 22, lane 0 and 14 (`runs/mutants.rst`).
+- The top's sign-off (run `top_eco_pass`): every failure is in
+  `signoff/pending` with its figure and cause. Antenna: u_pll/fbdiv[0] on
+  met4 at 464.7 against 400, where the route descends inside the PLL's
+  halo to the nearest free met5 track. Setup in func at ss: -0.51 ns on 21
+  endpoints (disp_read_half[1] to the dispatcher's backdrop write data) and
+  -0.25 ns on two scan outputs, whose chains end in the lanes. Hold at ff in
+  the test modes: -0.017 ns on 5 s_seg input paths, which the flow's SDC does
+  not time against test_clk. Clock pin slew: 279 ps at tt on 22 pins, which
+  the ECO's leaf split made worse. Slew up to 3.25 ns on the rec_data
+  broadcast nets, which repair_design leaves alone, and two SRAM outputs at
+  30.9 fF against 27.6 fF. A second ECO round has not been run.
+- The clock insertion budget (R11): three designed attempts (stock tree,
+  planned lane tree, cloned lane gates) missed it; the best figures are in
+  Table 1. The farthest lane pin is 5 mm of route from the PLL, and a lane
+  tree in sky130hd needs about 1.9 ns or more (`runs/lane_gate_clones.rst`),
+  against 5.5 ns in all. It stays open with the own check's figures.
+- Release 1.0: `signoff run --release` needs both levels with nothing
+  open, so no release has been made.
+- Mutant survivors: top 4, 8 and 22, lane 0 and 14, each argued in
+  `runs/mutants.rst`.
 
 ## Known weaknesses
 
@@ -133,10 +109,14 @@ Open:
   or more (`runs/lane_gate_clones.rst`), against 5.5 ns in all.
 - The top's units are placed without regions. Fences along the data flow
   made the die slower (`runs/top_unit_regions.rst`).
-- The ECO stages (`make lane-eco`, `make top-eco`) do not yet feed the
-  finish stage, so the routed top keeps the slew, load and setup misses
-  that the repair after global route would have caught
-  (`runs/eco_top_two_session.rst`).
+- The lane's ECO stage (`make lane-eco`) does not feed the lane's finish
+  stage: the lane passes sign-off on its routed database, and a new lane
+  database would rerun the top from its clock tree.
+- The ECO's setup repair judges the nets that it changes by placement
+  estimates, which were 0.25 ns optimistic on the routed top
+  (`runs/top_eco_pass.rst`).
+- repair_design leaves the rec_data[128] to [135] broadcast nets alone,
+  with 2.36 to 3.25 ns of slew at ss, for a reason not found.
 - The lane is 46% over its cell estimate and the top more than twice its own
   (`runs/sizing.rst`), so the top's die is 4.4 x 3.2 mm against the plan's
   3.8 x 2.7 mm core. 9,033 scan flops a lane (twice the plan's 4,400) follow
@@ -218,7 +198,7 @@ Other targets:
 | `make pictures-final` | routed layout pictures of both levels |
 | `make placed-timing` | placed timing of both levels at ss |
 | `make top-clock-tree` | the clock budgets on the top's tree database with placement-estimated parasitics and the routed lanes |
-| `make lane-eco`, `make top-eco` | the ECO on each level's routed database, written as `5_4_eco.odb` |
+| `make lane-eco`, `make top-eco` | the ECO on each level's routed database, written as `5_4_eco.odb`; the top's finish stage reads it |
 | `make handoff RUN=name` | hand-off views of both levels in `build/handoff/` and `runs/handoff_manifest.txt` |
 | `make frame-run` | a whole 1920 x 720 frame on the testbench, `FIGURE cycles_per_frame` |
 
