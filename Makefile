@@ -200,8 +200,8 @@ TOP_ROUTE_ORFS   = $(ORFS) DESIGN_CONFIG=$(TOP_ROUTE_CONFIG)
 
 top-cts: top-place lane-views
 	$(STAGE) $(STAMPS)/top-cts --inputs $(STAMPS)/top-place $(STAMPS)/lane-views $(TOP_ROUTE_CONFIG) \
-	  $(HOOKS)/cts_repair.tcl $(HOOKS)/top_clock_trunk.tcl $(HOOKS)/top_clock_balance.tcl \
-	  $(HOOKS)/tie_padding.tcl \
+	  $(HOOKS)/cts_repair.tcl $(HOOKS)/top_clock_trunk.tcl $(HOOKS)/top_reset_trunk.tcl \
+	  $(HOOKS)/top_clock_balance.tcl $(HOOKS)/tie_padding.tcl \
 	  --results $(TOP_RESULTS)/4_cts.odb \
 	  --run '$(TOP_ROUTE_ORFS) do-cts'
 
@@ -217,56 +217,61 @@ top-route: top-global-route
 	  --results $(TOP_RESULTS)/5_route.odb \
 	  --run '$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
 
-# The top finishes from its ECO: 5_4_eco.odb takes the place of 5_route.odb,
-# which the finish stage reads. The ECO reads 5_3_fillcell.odb, so a rerun
-# starts from the routed database again.
+# The top finishes from the last pass of its ECO: 5_5_eco.odb takes the
+# place of 5_route.odb, which the finish stage reads. The first pass reads
+# 5_3_fillcell.odb, so a rerun starts from the routed database again.
 top-final: top-eco
 	$(STAGE) $(STAMPS)/top-final --inputs $(STAMPS)/top-eco \
 	  --results $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
-	  --run 'cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb \
+	  --run 'cp $(TOP_RESULTS)/5_5_eco.odb $(TOP_RESULTS)/5_route.odb \
 	         && $(TOP_ROUTE_ORFS) do-finish && $(TOP_ROUTE_ORFS) do-gds'
 
 # ECO on the routed database of each level: clock trims, repair against each
 # corner's extracted parasitics, then the change routed. Extraction moves the
 # wires that it reads, so each corner is extracted in a session of its own
-# ahead of the ECO. The stages write 5_4_eco.odb beside the route stage's
-# result. The top's feeds its finish stage. The lane's does not: the lane
-# passes sign-off on its routed database, and a new lane database would
-# rerun the top from its clock tree.
+# ahead of the ECO. A pass reads database $(4) and writes $(5).odb beside the
+# route stage's result. The top runs two passes: the first repairs the
+# routed nets and times the nets that it changes by placement estimates,
+# which came out up to 0.6 ns optimistic at ss once routed (run
+# top_eco2_pass); the second repairs the first's routed result on its own
+# extraction. The top's last pass feeds its finish stage. The lane's does
+# not: the lane passes sign-off on its routed database, and a new lane
+# database would rerun the top from its clock tree.
 ECO_HOOKS   = $(HOOKS)/eco.tcl $(HOOKS)/eco_route.tcl $(HOOKS)/eco_extract.tcl $(HOOKS)/tie_padding.tcl \
               $(HOOKS)/eco_keepout.tcl $(HOOKS)/route_setup.tcl
-ECO_RUN     = run RUN_SCRIPT=$(HOOKS)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-ECO_ROUTE   = run RUN_SCRIPT=$(HOOKS)/eco_route.tcl RUN_LOG_NAME_STEM=5_4_eco_route
+ECO_RUN     = run RUN_SCRIPT=$(HOOKS)/eco.tcl
+ECO_ROUTE   = run RUN_SCRIPT=$(HOOKS)/eco_route.tcl
 ECO_EXTRACT = run RUN_SCRIPT=$(HOOKS)/eco_extract.tcl
 LANE_LOGS   = $(ORFS_WORK)/logs/sky130hd/rast_lane/base
 TOP_LOGS    = $(ORFS_WORK)/logs/sky130hd/rast_top/base
 
 # eco_route.tcl stops with FLW-0992 after a DRT-1231 or a marker left on a
-# signal net, and leaves the failing nets cleared in 5_4_eco_unrouted.odb, so
+# signal net, and leaves the failing nets cleared in $(5)_unrouted.odb, so
 # exactly that stop is run again, up to three times.
-ECO_STEPS   = EXTRACT_DATABASE=$(1)/5_3_fillcell.odb EXTRACT_CORNER=slow \
-                EXTRACT_SPEF=$(1)/5_4_eco_input_slow.spef \
-                $(2) $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_extract_slow \
-              && EXTRACT_DATABASE=$(1)/5_3_fillcell.odb EXTRACT_CORNER=fast \
-                EXTRACT_SPEF=$(1)/5_4_eco_input_fast.spef \
-                $(2) $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_4_eco_extract_fast \
-              && $(2) $(ECO_RUN) \
-              && { $(2) $(ECO_ROUTE) \
-                   || { grep -q FLW-0992 $(3)/5_4_eco_route.log && $(2) $(ECO_ROUTE); } \
-                   || { grep -q FLW-0992 $(3)/5_4_eco_route.log && $(2) $(ECO_ROUTE); } \
-                   || { grep -q FLW-0992 $(3)/5_4_eco_route.log && $(2) $(ECO_ROUTE); }; }
+ECO_STEPS   = EXTRACT_DATABASE=$(1)/$(4) EXTRACT_CORNER=slow \
+                EXTRACT_SPEF=$(1)/$(5)_input_slow.spef \
+                $(2) $(ECO_EXTRACT) RUN_LOG_NAME_STEM=$(5)_extract_slow \
+              && EXTRACT_DATABASE=$(1)/$(4) EXTRACT_CORNER=fast \
+                EXTRACT_SPEF=$(1)/$(5)_input_fast.spef \
+                $(2) $(ECO_EXTRACT) RUN_LOG_NAME_STEM=$(5)_extract_fast \
+              && ECO_INPUT=$(4) ECO_STEM=$(5) $(2) $(ECO_RUN) RUN_LOG_NAME_STEM=$(5) \
+              && { ECO_STEM=$(5) $(2) $(ECO_ROUTE) RUN_LOG_NAME_STEM=$(5)_route \
+                   || { grep -q FLW-0992 $(3)/$(5)_route.log && ECO_STEM=$(5) $(2) $(ECO_ROUTE) RUN_LOG_NAME_STEM=$(5)_route; } \
+                   || { grep -q FLW-0992 $(3)/$(5)_route.log && ECO_STEM=$(5) $(2) $(ECO_ROUTE) RUN_LOG_NAME_STEM=$(5)_route; } \
+                   || { grep -q FLW-0992 $(3)/$(5)_route.log && ECO_STEM=$(5) $(2) $(ECO_ROUTE) RUN_LOG_NAME_STEM=$(5)_route; }; }
 
 lane-eco: lane-route
 	$(STAGE) $(STAMPS)/lane-eco --inputs $(STAMPS)/lane-route $(LANE_ROUTE_CONFIG) $(ECO_HOOKS) \
 	  $(LANE_SDC_FILES) \
 	  --results $(LANE_RESULTS)/5_4_eco.odb \
-	  --run '$(call ECO_STEPS,$(LANE_RESULTS),$(LANE_ROUTE_ORFS),$(LANE_LOGS))'
+	  --run '$(call ECO_STEPS,$(LANE_RESULTS),$(LANE_ROUTE_ORFS),$(LANE_LOGS),5_3_fillcell.odb,5_4_eco)'
 
 top-eco: top-route
 	$(STAGE) $(STAMPS)/top-eco --inputs $(STAMPS)/top-route $(TOP_ROUTE_CONFIG) $(ECO_HOOKS) \
 	  $(TOP_SDC_FILES) \
-	  --results $(TOP_RESULTS)/5_4_eco.odb \
-	  --run '$(call ECO_STEPS,$(TOP_RESULTS),$(TOP_ROUTE_ORFS),$(TOP_LOGS))'
+	  --results $(TOP_RESULTS)/5_5_eco.odb \
+	  --run '$(call ECO_STEPS,$(TOP_RESULTS),$(TOP_ROUTE_ORFS),$(TOP_LOGS),5_3_fillcell.odb,5_4_eco) \
+	         && $(call ECO_STEPS,$(TOP_RESULTS),$(TOP_ROUTE_ORFS),$(TOP_LOGS),5_4_eco.odb,5_5_eco)'
 
 final: lane-final lane-views top-final
 

@@ -5,9 +5,19 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
-# The route stage's own result is read, since 5_route.odb is replaced by this
-# stage's database before the finish stage.
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+# The ECO runs in passes. The first reads the route stage's own result,
+# since 5_route.odb is replaced by the ECO's database before the finish
+# stage; a further pass reads the routed result of the one before, with its
+# own extraction, so that what the first pass's placement estimates missed
+# is repaired on routed parasitics. ECO_INPUT names the database read and
+# ECO_STEM the files that the pass writes.
+foreach name {ECO_INPUT ECO_STEM} {
+  if { ![info exists ::env($name)] } {
+    utl::error FLW 816 "$name is not set"
+  }
+}
+set eco_stem $::env(ECO_STEM)
+read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block       [ord::get_db_block]
@@ -19,7 +29,7 @@ set scripts_dir [file dirname [file normalize [info script]]]
 
 proc read_corners { } {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_input_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_STEM)_input_$corner.spef
   }
 }
 
@@ -395,7 +405,7 @@ dict for {name pins} $far_pins {
     # side ratio of 500 against 400. A diode beside each buffer holds its
     # input.
     set diode [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2] \
-      clk_leaf_split_diode_$split]
+      [$buffer getName]_diode]
     [$diode findITerm DIODE] connect [[$buffer findITerm A] getNet]
     lassign [$buffer getLocation] buffer_x buffer_y
     $diode setLocation $buffer_x $buffer_y
@@ -419,8 +429,14 @@ global_connect
 # further: the free met5 track across the halo lies 53 um south of the pin,
 # and the wire descends to it on met4 inside the halo, which joins the
 # buffer's diffusion only through met5.
-set antenna_report $::env(REPORTS_DIR)/5_4_eco_input_antennas.log
-odb::dbIntProperty_create $block eco_antennas_before [check_antennas -report_file $antenna_report]
+set antenna_report $::env(REPORTS_DIR)/${eco_stem}_input_antennas.log
+set antennas_in [check_antennas -report_file $antenna_report]
+set property [odb::dbIntProperty_find $block eco_antennas_before]
+if { $property == "NULL" } {
+  odb::dbIntProperty_create $block eco_antennas_before $antennas_in
+} else {
+  $property setValue $antennas_in
+}
 if { [info exists ::env(FLOORPLAN_DATA)] } {
   source $::env(FLOORPLAN_DATA)
 }
@@ -520,11 +536,13 @@ foreach name [dict keys $violating_nets] {
     [list [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $gap}]]]
   lassign [lindex [lsort -real -index 0 $edges] 0] - buffer_x buffer_y
   set location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]]
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads -location $location \
-    -buffer_name macro_out_buffer_$macro_buffers -net_name macro_out_net_$macro_buffers
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins $loads -location $location \
+                -buffer_name macro_out_buffer_$macro_buffers -net_name macro_out_net_$macro_buffers]
   utl::info FLW 813 [format "Buffer beside %s/%s for %d loads at (%.1f, %.1f) um" \
     [[$driver getInst] getName] [[$driver getMTerm] getName] [llength $loads] {*}$location]
-  dict set violating_nets macro_out_net_$macro_buffers 1
+  # insert_buffer adds a number to the names that it is given, so the new
+  # net that repair_design may work on is read from the buffer
+  dict set violating_nets [[[[sta::sta_to_db_inst $buffer] findITerm X] getNet] getName] 1
   incr macro_buffers
 }
 if { $macro_buffers > 0 } {
@@ -672,4 +690,4 @@ foreach net [$block getNets] {
 }
 utl::info FLW 974 "[dict size $changed_insts] cells new, resized or moved, $rewired nets to reroute"
 
-write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+write_db $::env(RESULTS_DIR)/${eco_stem}_unrouted.odb

@@ -3,11 +3,17 @@
 # ==============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
-read_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+# ECO_STEM names the pass, as in eco.tcl
+if { ![info exists ::env(ECO_STEM)] } {
+  utl::error FLW 990 "ECO_STEM is not set"
+}
+set eco_stem $::env(ECO_STEM)
+set unrouted $::env(RESULTS_DIR)/${eco_stem}_unrouted.odb
+read_db $unrouted
 
 set block       [ord::get_db_block]
 set scripts_dir [file dirname [file normalize [info script]]]
-set drc_report  $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set drc_report  $::env(REPORTS_DIR)/${eco_stem}_drc.rpt
 
 # ------------------------------------------------------------------------------
 # Detailed routing
@@ -20,7 +26,7 @@ set drc_report  $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 # database in place of its input and stops. The stage's next session starts
 # from there.
 proc route_detailed { } {
-  global block drc_report eco_nets session_insts
+  global block drc_report eco_nets session_insts unrouted
 
   file delete -force $drc_report
   utl::teeStringBegin
@@ -52,9 +58,9 @@ proc route_detailed { } {
         odb::dbWire_destroy [$net getWire]
       }
     }
-    write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+    write_db $unrouted
     utl::error FLW 992 "Detailed routing stopped with DRT-1231; its nets are\
-      cleared in 5_4_eco_unrouted.odb for the next session"
+      cleared in [file tail $unrouted] for the next session"
   }
 
   # Markers stop the stage, since an antenna round or the GDS would only
@@ -89,9 +95,9 @@ proc route_detailed { } {
     utl::warn FLW 997 "Marker on [$net getName]: its wire is cleared for the next session"
     odb::dbWire_destroy [$net getWire]
   }
-  write_db $::env(RESULTS_DIR)/5_4_eco_unrouted.odb
+  write_db $unrouted
   utl::error FLW 992 "Detailed routing left $markers violations; the nets of those markers\
-    are cleared in 5_4_eco_unrouted.odb for the next session"
+    are cleared in [file tail $unrouted] for the next session"
 }
 
 # ------------------------------------------------------------------------------
@@ -194,7 +200,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 990 "[llength $eco_nets] nets without a wire"
 
 # Global routing skips every net that still has its wire
-global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt \
+global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_${eco_stem}.rpt \
   {*}$::env(GLOBAL_ROUTE_ARGS)
 route_detailed
 
@@ -216,7 +222,7 @@ for { set round 1 } { $round <= 3 && $antennas_after > 0 && $antennas_after != $
   set antennas_after [check_antennas]
 }
 utl::info FLW 995 "Antenna nets: $antennas_before before the ECO, $antennas_after after"
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${eco_stem}_antennas.log
 
 # ------------------------------------------------------------------------------
 # Fill and supply pins
@@ -233,4 +239,4 @@ source $scripts_dir/eco_keepout.tcl
 if { ![design_is_routed] } {
   utl::error FLW 996 "Design has unrouted nets after the ECO"
 }
-write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_db $::env(RESULTS_DIR)/${eco_stem}.odb

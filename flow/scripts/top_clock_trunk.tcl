@@ -544,6 +544,13 @@ if { $left != 3 } {
 }
 
 # ------------------------------------------------------------------------------
+# Reset trunk to the lanes
+# ------------------------------------------------------------------------------
+
+set ::reset_trunk_buffers {}
+source [file join [file dirname [info script]] top_reset_trunk.tcl]
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
@@ -554,7 +561,7 @@ foreach tap $::trunk_taps {
   lappend designed [lindex $tap 2]
 }
 detailed_placement
-foreach inst $designed {
+foreach inst [concat $designed $::reset_trunk_buffers] {
   $inst setPlacementStatus FIRM
 }
 

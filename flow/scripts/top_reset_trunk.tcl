@@ -1,0 +1,141 @@
+# ==============================================================================
+# top_reset_trunk.tcl    Placed repeater trunk from the clk_pix reset to the lanes
+# ==============================================================================
+
+# Sourced by top_clock_trunk.tcl ahead of its legalisation, which places
+# and then fixes these buffers with the clock trunk's.
+#
+# The clk_pix reset leaves u_clkrst on the south edge and reaches every
+# clk_pix register of the top and the four lanes' rst_n pins. Placement's
+# repair buffers it as one net, as a chain of buffers that wanders through
+# the top's registers: in run top_eco2_pass the release reached u_lane3/rst_n
+# through 16 buffers and 6.6 ns of wire at ss, and missed the lane's
+# recovery by 0.33 ns (0.81 ns on flat timing into u_lane3/u_ctrl). The
+# lanes' pins leave that net here and take a trunk of their own, as the
+# clock's lane pins do: north from the synchroniser along the west side of
+# the SRAM rows, then east along the channel between the SRAM rows and the
+# lanes, with a repeater at least every span and a drop buffer below each
+# lane pin. The top's own registers keep the placed tree.
+
+set reset_cell  sky130_fd_sc_hd__buf_16
+set reset_span  1000.0
+set reset_drop  10.0
+
+set reset_driver [get_pins u_clkrst/u_pix_reset_sync/u_bypass/u_cell/X]
+set reset_root   [get_nets -of_objects $reset_driver]
+lassign [[sta::sta_to_db_pin $reset_driver] getAvgXY] - x y
+set reset_start  [list [::trunk_um $x] [::trunk_um $y]]
+
+# Each lane's rst_n pin, nearest the synchroniser first along the trunk
+set reset_lanes {}
+foreach entry $lanes {
+  set inst [lindex $entry 1]
+  set iterm [$inst findITerm rst_n]
+  lassign [$iterm getAvgXY] - x y
+  lappend reset_lanes [list $iterm [::trunk_um $x] [::trunk_um $y] [$inst getName]]
+}
+
+# West of the westmost SRAM, or the westmost lane pin if that lies further
+# west, and at the clock spine's height
+set sram_west 1e9
+foreach inst [$block getInsts] {
+  if { [string match sky130_sram_* [[$inst getMaster] getName]] } {
+    set sram_west [expr {min($sram_west, [lindex [::trunk_box $inst] 0])}]
+  }
+}
+set reset_x [expr {min($sram_west - 30.0, [lindex $reset_lanes 0 1])}]
+set reset_route [list $reset_start [list $reset_x [lindex $reset_start 1]] [list $reset_x $spine_y] \
+                   [list [lindex $reset_lanes end 1] $spine_y]]
+set reset_length [::trunk_length $reset_route]
+
+# Distance of a point on the spine from the start of the route
+set reset_corner [::trunk_length [lrange $reset_route 0 2]]
+
+# The lane pins move onto the root net, from which the drop buffers take
+# them. A buffer of the placed tree that is left without loads goes, with
+# its net.
+set reset_old_nets {}
+foreach entry $reset_lanes {
+  set iterm [lindex $entry 0]
+  set net [$iterm getNet]
+  if { $net != "NULL" && [$net getName] != [get_full_name $reset_root] } {
+    lappend reset_old_nets $net
+  }
+  $iterm disconnect
+  $iterm connect [[sta::sta_to_db_pin $reset_driver] getNet]
+}
+set reset_removed 0
+while { [llength $reset_old_nets] } {
+  set net [lindex $reset_old_nets 0]
+  set reset_old_nets [lrange $reset_old_nets 1 end]
+  set loads 0
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if { $loads > 0 || [llength [$net getBTerms]] > 0 || $driver == "NULL" } {
+    continue
+  }
+  if { ![regexp {__(clk)?buf_\d+$} [[$driver getMaster] getName]] } {
+    utl::error FLW 940 "Reset net [$net getName] lost its loads, and its driver [$driver getName] is no buffer"
+  }
+  set input [[$driver findITerm A] getNet]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr reset_removed
+  if { $input != "NULL" } {
+    lappend reset_old_nets $input
+  }
+}
+
+# Drop buffers on the spine below each lane pin; on the west run, the one
+# for a lane pin straight above it
+set reset_drops {}
+set index 0
+foreach entry $reset_lanes {
+  lassign $entry iterm x y name
+  set sta_pin [get_pins $name/rst_n]
+  set point [list $x $spine_y]
+  set at [expr {$reset_corner + abs($x - $reset_x)}]
+  set buffer [insert_buffer -buffer_cell $reset_cell -load_pins $sta_pin -location [::trunk_clear $point] \
+                -buffer_name rst_pix_drop_$index -net_name rst_pix_lane_$index]
+  lappend reset_drops [list $at [get_pins -of_objects $buffer -filter "direction == input"]]
+  lappend ::reset_trunk_buffers [sta::sta_to_db_inst $buffer]
+  incr index
+}
+
+# Repeaters one span apart from the start, built from the far end: each
+# drives the next repeater and the drop buffers within its span
+set pieces [expr {int(ceil($reset_length / $reset_span))}]
+set step   [expr {$reset_length / $pieces}]
+set stops  [lrange [::trunk_walk $reset_route $step] 0 [expr {$pieces - 1}]]
+set downstream {}
+for {set k [expr {[llength $stops] - 1}]} {$k >= 0} {incr k -1} {
+  set loads $downstream
+  foreach drop $reset_drops {
+    lassign $drop at pin
+    if { min(int(floor($at / $step + 1e-6)), [llength $stops] - 1) == $k } {
+      lappend loads $pin
+    }
+  }
+  set net [expr {[llength $loads] > 1 ? [list -net $reset_root] : {}}]
+  set buffer [insert_buffer -buffer_cell $reset_cell {*}$net -load_pins $loads \
+                -location [::trunk_clear [lindex $stops $k]] \
+                -buffer_name rst_pix_trunk_$k -net_name rst_pix_trunk_$k]
+  lappend ::reset_trunk_buffers [sta::sta_to_db_inst $buffer]
+  set downstream [get_pins -of_objects $buffer -filter "direction == input"]
+}
+
+# Every lane pin is now on a drop buffer's net
+foreach entry $reset_lanes {
+  set net [[lindex $entry 0] getNet]
+  if { ![string match rst_pix_lane_* [$net getName]] } {
+    utl::error FLW 941 "[lindex $entry 3]/rst_n is on [$net getName], not on its drop buffer"
+  }
+}
+utl::info FLW 942 [format "clk_pix reset to the lanes: %d repeaters and %d drop buffers over %.0f um,\
+  %d buffers of the placed tree removed" [llength $stops] [llength $reset_drops] $reset_length $reset_removed]
