@@ -475,31 +475,52 @@ if { [info exists floorplan_pll] && [file exists $antenna_report] } {
 # Nets with slew or capacitance violations
 # STA drops the escapes that the database keeps in bracketed instance names,
 # while port and cell pin names carry none.
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -violators
-set violations [sta::redirect_string_end]
+proc find_violating_nets { } {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set violations [sta::redirect_string_end]
 
-set violating_nets [dict create]
-foreach line [split $violations "\n"] {
-  if { ![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line match name] } {
-    continue
-  }
-  set net   NULL
-  set inst  [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
-  set bterm [$block findBTerm $name]
-  if { [string first / $name] >= 0 && $inst != "NULL" } {
-    set iterm [$inst findITerm [file tail $name]]
-    if { $iterm != "NULL" } {
-      set net [$iterm getNet]
+  set violating_nets [dict create]
+  foreach line [split $violations "\n"] {
+    if { ![regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line match name] } {
+      continue
     }
-  } elseif { $bterm != "NULL" } {
-    set net [$bterm getNet]
+    set net   NULL
+    set inst  [$block findInst [string map {[ \\[ ] \\]} [file dirname $name]]]
+    set bterm [$block findBTerm $name]
+    if { [string first / $name] >= 0 && $inst != "NULL" } {
+      set iterm [$inst findITerm [file tail $name]]
+      if { $iterm != "NULL" } {
+        set net [$iterm getNet]
+      }
+    } elseif { $bterm != "NULL" } {
+      set net [$bterm getNet]
+    }
+    if { $net == "NULL" } {
+      utl::error FLW 979 "No net found for the violating pin $name"
+    }
+    dict set violating_nets [$net getName] 1
   }
-  if { $net == "NULL" } {
-    utl::error FLW 979 "No net found for the violating pin $name"
-  }
-  dict set violating_nets [$net getName] 1
+  return $violating_nets
 }
+
+# repair_design works only on the given nets, every other signal net held
+proc repair_nets { nets } {
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && ![$net isDoNotTouch] && ![dict exists $nets [$net getName]] } {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_design_helper
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
+set violating_nets [find_violating_nets]
 utl::info FLW 978 "[dict size $violating_nets] nets with slew or capacitance violations"
 
 # SRAM outputs
@@ -558,14 +579,6 @@ est::set_parasitics_src placement
 # repair_design works only on the violating nets. Left free, its margins
 # resized 4,282 cells on nets that met their limits, and legalising them
 # rerouted 29% of the nets.
-set held_nets {}
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && ![$net isDoNotTouch]
-       && ![dict exists $violating_nets [$net getName]] } {
-    $net setDoNotTouch 1
-    lappend held_nets $net
-  }
-}
 
 # The nets of the PLL's pins and their cells stay as routed: repair neither
 # buffers nor resizes them, so that the ECO gives none of them a new route
@@ -593,10 +606,7 @@ foreach net $pll_nets {
   $net setDoNotTouch 1
 }
 
-repair_design_helper
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
+repair_nets $violating_nets
 foreach net $pll_nets {
   $net setDoNotTouch 1
 }
@@ -614,6 +624,16 @@ repair_timing_helper -setup
 # a margin of 0.1 ns.
 set ::env(HOLD_SLACK_MARGIN) 0.1
 repair_timing_helper -hold
+# Timing repair leaves some nets over their limits: in a second pass on the
+# trial ECO's routed top, hold repair gave input164 (apb_paddr[3]'s port
+# buffer) a clkdlybuf4s15_1, whose net then stood at 0.87 ns by estimate
+# and 1.04 ns routed, and 12 nets were over a limit before routing. Those
+# nets get repair_design again, the others held.
+set late_nets [find_violating_nets]
+utl::info FLW 817 "[dict size $late_nets] nets over a slew or capacitance limit after timing repair"
+if { [dict size $late_nets] > 0 } {
+  repair_nets $late_nets
+}
 foreach net $pll_nets {
   $net setDoNotTouch 0
 }
