@@ -26,7 +26,7 @@ HOOKS       = $(FLOW_DIR)/scripts
         lane-synth lane-floorplan lane-place lane-cts lane-abstract \
         lane-global-route lane-route lane-final \
         lane-views top-synth top-floorplan top-place \
-        top-cts top-clock-tree top-global-route top-route lane-eco top-eco top-final final handoff signoff \
+        top-cts top-clock-tree top-global-route top-route lane-eco top-eco top-eco2 top-eco3 top-final final handoff signoff \
         ci ci-model ci-bench-lane ci-bench-top ci-early-lane ci-early-top \
         ci-lane-view ci-top-plan ci-floorplan ci-reset ci-pll-views frame-run
 
@@ -217,26 +217,29 @@ top-route: top-global-route
 	  --results $(TOP_RESULTS)/5_route.odb \
 	  --run '$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
 
-# The top finishes from the last pass of its ECO: 5_5_eco.odb takes the
+# The top finishes from the last pass of its ECO: 5_6_eco.odb takes the
 # place of 5_route.odb, which the finish stage reads. The first pass reads
 # 5_3_fillcell.odb, so a rerun starts from the routed database again.
-top-final: top-eco
-	$(STAGE) $(STAMPS)/top-final --inputs $(STAMPS)/top-eco \
+top-final: top-eco3
+	$(STAGE) $(STAMPS)/top-final --inputs $(STAMPS)/top-eco3 \
 	  --results $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
-	  --run 'cp $(TOP_RESULTS)/5_5_eco.odb $(TOP_RESULTS)/5_route.odb \
+	  --run 'cp $(TOP_RESULTS)/5_6_eco.odb $(TOP_RESULTS)/5_route.odb \
 	         && $(TOP_ROUTE_ORFS) do-finish && $(TOP_ROUTE_ORFS) do-gds'
 
 # ECO on the routed database of each level: clock trims, repair against each
 # corner's extracted parasitics, then the change routed. Extraction moves the
 # wires that it reads, so each corner is extracted in a session of its own
 # ahead of the ECO. A pass reads database $(4) and writes $(5).odb beside the
-# route stage's result. The top runs two passes: the first repairs the
-# routed nets and times the nets that it changes by placement estimates,
-# which came out up to 0.6 ns optimistic at ss once routed (run
-# top_eco2_pass); the second repairs the first's routed result on its own
-# extraction. The top's last pass feeds its finish stage. The lane's does
-# not: the lane passes sign-off on its routed database, and a new lane
-# database would rerun the top from its clock tree.
+# route stage's result. The top runs three passes, a stage each: the first
+# repairs the routed nets and times the nets that it changes by placement
+# estimates, which came out up to 0.6 ns optimistic at ss once routed (run
+# top_eco2_pass); each later pass repairs the one before's routed result on
+# its own extraction. On a copy of that run's routed top the second pass
+# took setup at ss from -0.479 to -0.125 ns and slew misses from 234 to 64
+# pins, each on nets that the pass before had changed, so a third pass
+# follows. The top's last pass feeds its finish stage. The lane's does not:
+# the lane passes sign-off on its routed database, and a new lane database
+# would rerun the top from its clock tree.
 ECO_HOOKS   = $(HOOKS)/eco.tcl $(HOOKS)/eco_route.tcl $(HOOKS)/eco_extract.tcl $(HOOKS)/tie_padding.tcl \
               $(HOOKS)/eco_keepout.tcl $(HOOKS)/route_setup.tcl
 ECO_RUN     = run RUN_SCRIPT=$(HOOKS)/eco.tcl
@@ -269,9 +272,18 @@ lane-eco: lane-route
 top-eco: top-route
 	$(STAGE) $(STAMPS)/top-eco --inputs $(STAMPS)/top-route $(TOP_ROUTE_CONFIG) $(ECO_HOOKS) \
 	  $(TOP_SDC_FILES) \
+	  --results $(TOP_RESULTS)/5_4_eco.odb \
+	  --run '$(call ECO_STEPS,$(TOP_RESULTS),$(TOP_ROUTE_ORFS),$(TOP_LOGS),5_3_fillcell.odb,5_4_eco)'
+
+top-eco2: top-eco
+	$(STAGE) $(STAMPS)/top-eco2 --inputs $(STAMPS)/top-eco \
 	  --results $(TOP_RESULTS)/5_5_eco.odb \
-	  --run '$(call ECO_STEPS,$(TOP_RESULTS),$(TOP_ROUTE_ORFS),$(TOP_LOGS),5_3_fillcell.odb,5_4_eco) \
-	         && $(call ECO_STEPS,$(TOP_RESULTS),$(TOP_ROUTE_ORFS),$(TOP_LOGS),5_4_eco.odb,5_5_eco)'
+	  --run '$(call ECO_STEPS,$(TOP_RESULTS),$(TOP_ROUTE_ORFS),$(TOP_LOGS),5_4_eco.odb,5_5_eco)'
+
+top-eco3: top-eco2
+	$(STAGE) $(STAMPS)/top-eco3 --inputs $(STAMPS)/top-eco2 \
+	  --results $(TOP_RESULTS)/5_6_eco.odb \
+	  --run '$(call ECO_STEPS,$(TOP_RESULTS),$(TOP_ROUTE_ORFS),$(TOP_LOGS),5_5_eco.odb,5_6_eco)'
 
 final: lane-final lane-views top-final
 

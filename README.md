@@ -225,7 +225,7 @@ Other targets:
 | `make pictures-final` | routed layout pictures of both levels |
 | `make placed-timing` | placed timing of both levels at ss |
 | `make top-clock-tree` | the clock budgets on the top's tree database with placement-estimated parasitics and the routed lanes |
-| `make lane-eco`, `make top-eco` | the ECO on each level's routed database: one pass at the lane (`5_4_eco.odb`), two at the top, the second on the first's routed result (`5_4_eco.odb`, then `5_5_eco.odb`, which the top's finish stage reads) |
+| `make lane-eco`, `make top-eco` ... `top-eco3` | the ECO on each level's routed database: one pass at the lane (`5_4_eco.odb`), three at the top, each later one on the routed result of the one before (`5_4_eco.odb` to `5_6_eco.odb`, which the top's finish stage reads) |
 | `make handoff RUN=name` | hand-off views of both levels in `build/handoff/` and `runs/handoff_manifest.txt` |
 | `make frame-run` | a whole 1920 x 720 frame on the testbench, `FIGURE cycles_per_frame` |
 
