@@ -15,11 +15,31 @@
 # clock's lane pins do: north from the synchroniser along the west side of
 # the SRAM rows, then east along the channel between the SRAM rows and the
 # lanes, with a repeater at least every span and a drop buffer below each
-# lane pin. The top's own registers keep the placed tree.
+# lane pin.
+#
+# The top's own registers do not keep the placed tree either. Placement's
+# repair built it as chains of buffers of some 30 loads each: on the routed
+# top of commit 9510dcc the release reached u_packer's lane 3 FIFO through
+# 19 buffers, 9.8 ns after the synchroniser's mux, and missed recovery by
+# 0.19 ns at ss after two ECO passes. Its buffers go, and the 2,885 reset
+# pins get a tree by location: the pins are split at the median of x and
+# then of y into four groups, and so on down to groups of at most 32 pins
+# within 150 um (half perimeter), each of which gets a buf_8 at its centre;
+# every node above gets a buf_16 at the centre of its four children. A node
+# drives a child within 300 um itself; a farther child gets a chain of
+# repeaters, the first beside the node and the rest at most one span
+# apart, so that no node drives more than some 1.2 mm of wire and no
+# repeater more than the span. Split by count alone, a leaf of 11 pins
+# drove 0.48 pF and an upper node 0.51 pF (1.16 ns and 0.77 ns of slew at ss
+# on placement estimates); with repeaters every 400 um instead of a span,
+# the farthest pin took 19 stages.
 
 set reset_cell  sky130_fd_sc_hd__buf_16
+set leaf_cell   sky130_fd_sc_hd__buf_8
 set reset_span  1000.0
-set reset_drop  10.0
+set leaf_size   32
+set leaf_span   150.0
+set tree_stub   300.0
 
 set reset_driver [get_pins u_clkrst/u_pix_reset_sync/u_bypass/u_cell/X]
 set reset_root   [get_nets -of_objects $reset_driver]
@@ -139,3 +159,144 @@ foreach entry $reset_lanes {
 }
 utl::info FLW 942 [format "clk_pix reset to the lanes: %d repeaters and %d drop buffers over %.0f um,\
   %d buffers of the placed tree removed" [llength $stops] [llength $reset_drops] $reset_length $reset_removed]
+
+# ------------------------------------------------------------------------------
+# Tree for the top's own reset pins
+# ------------------------------------------------------------------------------
+
+# Every load behind the placed buffers, down to the cells that are not
+# buffers, and the buffers themselves
+set root_db   [[sta::sta_to_db_pin $reset_driver] getNet]
+set old_bufs  {}
+set tree_pins {}
+set queue     [list $root_db]
+while { [llength $queue] } {
+  set net   [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [lsearch -exact $::reset_trunk_buffers $inst] >= 0 } {
+      continue
+    }
+    if { [regexp {__(clk)?buf_\d+$} [[$inst getMaster] getName]] } {
+      lappend old_bufs $inst
+      lappend queue [[$inst findITerm X] getNet]
+    } else {
+      lassign [$iterm getAvgXY] - x y
+      lappend tree_pins [list $iterm [::trunk_um $x] [::trunk_um $y]]
+    }
+  }
+}
+
+# The pins move onto the root net and the placed buffers go
+foreach entry $tree_pins {
+  set iterm [lindex $entry 0]
+  $iterm disconnect
+  $iterm connect $root_db
+}
+foreach inst $old_bufs {
+  set net [[$inst findITerm X] getNet]
+  odb::dbInst_destroy $inst
+  if { $net != "NULL" } {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Centres are ::trunk_centre's, on the same {item x y} entries
+
+# Halves of a point list at the median of one coordinate
+proc ::reset_halves {points index} {
+  set sorted [lsort -real -index $index $points]
+  set middle [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+}
+
+# The load pin that drives a child from its parent at the given point:
+# repeaters one span apart on an L from the child back to the parent
+set ::reset_feed_index 0
+proc ::reset_feed {pin child_point parent_point} {
+  lassign $child_point cx cy
+  lassign $parent_point px py
+  set path [list $parent_point [list $cx $py] $child_point]
+  set length [::trunk_length $path]
+  if { $length <= $::tree_stub } {
+    return $pin
+  }
+  set pieces [expr {int(ceil($length / $::reset_span))}]
+  set stops [lrange [::trunk_walk $path [expr {$length / $pieces}]] 0 [expr {$pieces - 1}]]
+  foreach stop [lreverse $stops] {
+    set buffer [insert_buffer -buffer_cell $::reset_cell -load_pins $pin -location [::trunk_clear $stop] \
+                  -buffer_name rst_pix_feed_$::reset_feed_index -net_name rst_pix_feed_$::reset_feed_index]
+    incr ::reset_feed_index
+    lappend ::reset_trunk_buffers [sta::sta_to_db_inst $buffer]
+    set pin [get_pins -of_objects $buffer -filter "direction == input"]
+  }
+  return $pin
+}
+
+# A node of the tree for a list of {iterm x y}: returns {input_pin x y} of
+# its buffer, whose input hangs on the root net
+set ::reset_node_index 0
+set ::reset_leaves 0
+proc ::reset_node {points level} {
+  set centre [::trunk_clear [::trunk_centre $points]]
+  set xs {}
+  set ys {}
+  foreach point $points {
+    lappend xs [lindex $point 1]
+    lappend ys [lindex $point 2]
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if { [llength $points] == 1 || ([llength $points] <= $::leaf_size && $spread <= $::leaf_span) } {
+    set pins {}
+    foreach point $points {
+      set iterm [lindex $point 0]
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    set cell $::leaf_cell
+    incr ::reset_leaves
+  } else {
+    set children {}
+    foreach half [::reset_halves $points 1] {
+      foreach quarter [::reset_halves $half 2] {
+        if { [llength $quarter] } {
+          lappend children [::reset_node $quarter [expr {$level + 1}]]
+        }
+      }
+    }
+    set pins {}
+    foreach child $children {
+      lassign $child pin x y
+      lappend pins [::reset_feed $pin [list $x $y] $centre]
+    }
+    set cell $::reset_cell
+  }
+  set net [expr {[llength $pins] > 1 ? [list -net $::reset_root] : {}}]
+  set buffer [insert_buffer -buffer_cell $cell {*}$net -load_pins $pins -location $centre \
+                -buffer_name rst_pix_tree_${level}_$::reset_node_index -net_name rst_pix_tree_${level}_$::reset_node_index]
+  incr ::reset_node_index
+  lappend ::reset_trunk_buffers [sta::sta_to_db_inst $buffer]
+  return [concat [get_pins -of_objects $buffer -filter "direction == input"] $centre]
+}
+
+set ::reset_root  $reset_root
+set ::reset_cell  $reset_cell
+set ::leaf_cell   $leaf_cell
+set ::reset_span  $reset_span
+set ::leaf_size   $leaf_size
+set ::leaf_span   $leaf_span
+set ::tree_stub   $tree_stub
+lassign [::reset_node $tree_pins 0] top_pin top_x top_y
+::reset_feed $top_pin [list $top_x $top_y] $reset_start
+
+# The root now drives the two trunks' first repeaters alone
+set left [llength [get_pins -of_objects $reset_root -filter "direction == input"]]
+if { $left != 2 } {
+  utl::error FLW 943 "clk_pix reset root keeps $left inputs, not the lane trunk and the register tree"
+}
+utl::info FLW 944 [format "clk_pix reset tree: %d pins, %d placed buffers removed, %d nodes (%d leaves), %d repeaters" \
+  [llength $tree_pins] [llength $old_bufs] $::reset_node_index $::reset_leaves $::reset_feed_index]
