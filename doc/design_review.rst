@@ -60,17 +60,17 @@ runs are named by their plusargs (for example ``test=workload``).
 
 The scan shift simulation of R8 shifted random data through all eight
 chains of the final netlists of both levels, with the PLL enable held low
-(run top_routed_pass). The flat insertion, skew and exit-port script of R11
+(runs top_routed_pass and top_eco3_pass). The flat insertion, skew and exit-port script of R11
 runs on the tree database of the top with placement-estimated parasitics and
 the routed lanes (``make top-clock-tree``), and on the final netlists with
 extracted parasitics. In run top_tree_pass, with the top's placed trunk and
 the lane's planned tree, skew is 0.50 ns and clk_pix_out 1.15 ns at the tree
 stage, both within their limits, but insertion reaches 7.21 ns. On the
-routed top after its ECO (run top_eco_pass), flat with extracted
-parasitics, the top reaches the lane pins at 2.71 to 2.86 ns (within 3.0 ns),
+routed top after its ECO (run top_eco3_pass), flat with extracted
+parasitics, the top reaches the lane pins at 2.64 to 2.85 ns (within 3.0 ns),
 the lanes add 3.43 to 3.77 ns against 2.0 ns (2.5 ns through a gate), the
-latest sink is clocked at 6.74 ns against 5.5 ns, skew is 0.81 ns against
-0.7 ns and clk_pix_out 1.12 ns. R11 stays open
+latest sink is clocked at 6.81 ns against 5.5 ns, skew is 0.91 ns against
+0.7 ns and clk_pix_out 1.10 ns. R11 stays open
 (README, Table 1, and ``runs/lane_gate_clones.rst``). R10 is covered by run lane_abc_speed
 (placed WNS -0.32 ns, 0.00 ns after the lane's tree) and R12 by the sizing
 record and runs lane_abc_speed and top_elevation_register.

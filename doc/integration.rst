@@ -20,11 +20,13 @@ specification. Sizes, budgets and the floorplan are given in the
 Mistassini-RAST specification.
 
 The block is not signed off. Its status and open items are listed in the
-README and in section 10. Figures in these notes come from three runs: the
-lane's layout of run lane_full_pass, the top's layout of run
-top_routed_pass (``runs/``), and the hand-off run, in which
-``scripts/handoff.sh`` wrote the views of section 9 from the final databases
-of those two runs and listed them in ``runs/handoff_manifest.txt``.
+README and in section 10. Every table names the run of its figures. Most
+come from runs lane_eco3_pass and top_eco3_pass, the sign-off runs of the
+layouts of commit 9510dcc (``runs/``). Tables 4 and 14 and section 9 come
+from the hand-off run, in which ``scripts/handoff.sh`` wrote the views from
+the final databases of runs lane_rebuild_pass and top_eco2_pass (commit
+a4476a2) and listed them in ``runs/handoff_manifest.txt``; it has not been
+made again on the later layouts. Figures of older runs are named as such.
 
 2 Supplies and IR drop
 ======================
@@ -58,13 +60,13 @@ asks. Table 2 gives the measured drops.
    ======  =========  =========  =========  =========  ================================
    Net     Limit      Top        Lane       Sum        Runs
    ======  =========  =========  =========  =========  ================================
-   VDD     3%         0.067%     0.008%     0.075%     top_routed_pass, lane_full_pass
-   VSS     3%         0.071%     0.009%     0.080%     top_routed_pass, lane_full_pass
-   VDDA    2%         0.030%     none       0.030%     top_routed_pass
+   VDD     3%         0.067%     0.009%     0.076%     top_eco3_pass, lane_eco3_pass
+   VSS     3%         0.071%     0.008%     0.079%     top_eco3_pass, lane_eco3_pass
+   VDDA    2%         0.029%     none       0.029%     top_eco3_pass
    ======  =========  =========  =========  =========  ================================
 
-The block drew 315.3 mW at tt on the workload, the four lanes included
-(run top_routed_pass).
+The block drew 307.2 mW at tt on the workload, the four lanes included
+(run top_eco3_pass).
 
 3 Clocks
 ========
@@ -102,21 +104,20 @@ loses setup.
    Corner          Mean register      clk_pix_out    Latency of the outside
                    arrival (ns)       arrival (ns)   trees (ns)
    ==============  =================  =============  =========================
-   ss_100C_1v60    7.442              8.028          -0.586
-   tt_025C_1v80    4.129              4.451          -0.322
-   ff_n40C_1v95    2.695              2.899          -0.204
+   ss_100C_1v60    5.963              1.046          4.917
+   tt_025C_1v80    3.310              0.552          2.758
+   ff_n40C_1v95    2.187              0.363          1.824
    ==============  =================  =============  =========================
 
 The arrivals are taken midway between early and late with the SDC's 5%
 derates, as the budgets count them, and the lanes' registers, which sit
 behind their timing views, are not counted. clk_pix_out is read at the
-output of its port buffer (output223). On this layout clk_pix_out arrives
-after the mean register arrival at every corner, so no tree from clk_pix_out
-can give the outside registers the edge that the budgets count from. It
-would need the negative latencies of Table 4, or a whole period more (10.525
-ns at ss). This is one of the open items of section 10. The flat clock-tree
-check of run top_routed_pass, with late derates only, gave 8.44 ns for
-clk_pix_out at ss.
+output of its port buffer (output314). clk_pix_out has its own short
+branch from the clock mux beside the PLL, so it arrives well before the
+mean register arrival at every corner, and the outside trees take the
+latencies of Table 4. The flat clock-tree check of run top_eco3_pass, with
+late derates only, gave 1.101 ns for clk_pix_out at ss, within the
+specification's 1.2 ns.
 
 4 Port budgets
 ==============
@@ -227,7 +228,7 @@ Chain 1 holds the 115 pclk flops first, then the lockup latch scan_lockup_1,
 then its clk_pix flops. The order of the flops within each part is written
 by the stitcher to ``build/flow/rast_top/scan_stitch.rpt`` and
 ``build/flow/rast_lane/scan_stitch.rpt``. Table 7 gives the lengths of the
-layout of runs top_routed_pass and lane_full_pass.
+layout of runs top_eco3_pass and lane_eco3_pass.
 
 .. table:: Table 7 Scan chains
 
@@ -245,7 +246,7 @@ layout of runs top_routed_pass and lane_full_pass.
    =====  =========  =====================  ==============  ==========  ======
 
 Random data was shifted through all eight chains of the final netlists of
-both levels (scripts/scan_shift.sh, run top_routed_pass).
+both levels (scripts/scan_shift.sh, run top_eco3_pass).
 
 8 Lane budgets
 ==============
@@ -270,7 +271,7 @@ The lane's outline is fixed at RTL freeze, and Table 8 gives it.
                         pitch and 13.57 um offset to the boundary, which are
                         the VDD and VSS pins. The top joins them from met5.
    Spacing at the top   lanes 29.9 um apart in one row across the north half
-                        (run top_routed_pass)
+                        (run top_eco3_pass)
    ===================  ====================================================
 
 Table 9 gives the pin sides. Every signal pin is on met2.
@@ -334,14 +335,14 @@ measured on the layouts of this release candidate.
    ==============================  ===================  ==========================  ===============
    Budget                          Share                Measured                    Run
    ==============================  ===================  ==========================  ===============
-   Top, PLL pin to lane clock pin  3.0 ns               2.71 to 2.86 ns routed,     top_eco_pass
+   Top, PLL pin to lane clock pin  3.0 ns               2.64 to 2.85 ns routed,     top_eco3_pass
                                                         flat at ss
    Lane, clk_pix pin to flop       2.0 ns, 2.5 ns       3.40 to 3.73 ns on its own  lane_tree_pass
                                    through a clock      with its slow SPEF
                                    gate
-   Insertion, PLL pin to every     5.0 to 5.5 ns        5.93 to 6.74 ns routed,     top_eco_pass
+   Insertion, PLL pin to every     5.0 to 5.5 ns        5.90 to 6.81 ns routed,     top_eco3_pass
    flop and SRAM                                        flat at ss
-   Skew, whole tree                0.7 ns               0.81 ns routed, flat at ss  top_eco_pass
+   Skew, whole tree                0.7 ns               0.91 ns routed, flat at ss  top_eco3_pass
    Skew, lane's own tree           not split from the   0.31 ns                     lane_tree_pass
                                    0.7 ns
    Lane port registers             0.3 ns from the      0.093 ns                    lane_tree_pass
@@ -361,7 +362,7 @@ the late derate.
 
 Table 12 gives the rest of the lane's budgets. The specification sets no
 power limit for a lane. The summed drop of Table 2 adds the lane's own drop
-of run lane_full_pass to the top's, so a lane that draws more must be judged
+of run lane_eco3_pass to the top's, so a lane that draws more must be judged
 again in that sum.
 
 .. table:: Table 12 Lane IR drop, power and timing
@@ -369,12 +370,12 @@ again in that sum.
    ==========================  =================  ===========================  ==============
    Budget                      Share              Measured                     Run
    ==========================  =================  ===========================  ==============
-   Static IR drop, VDD         1.0% of 1.8 V      0.008%                       lane_full_pass
-   Static IR drop, VSS         1.0%               0.009%                       lane_full_pass
-   Power at tt, workload       none given         33.8 mW                      lane_full_pass
-   Setup at ss_100C_1v60       at least 0         +0.192 ns                    lane_full_pass
-   Hold at ff_n40C_1v95        at least 0         +0.028 ns                    lane_full_pass
-   Cells                       at most 37,000     31,676 placed                lane_full_pass
+   Static IR drop, VDD         1.0% of 1.8 V      0.009%                       lane_eco3_pass
+   Static IR drop, VSS         1.0%               0.008%                       lane_eco3_pass
+   Power at tt, workload       none given         31.7 mW                      lane_eco3_pass
+   Setup at ss_100C_1v60       at least 0         +0.251 ns                    lane_eco3_pass
+   Hold at ff_n40C_1v95        at least 0         +0.022 ns                    lane_eco3_pass
+   Cells                       at most 37,000     31,115 placed                lane_eco3_pass
    ==========================  =================  ===========================  ==============
 
 9 Hand-off views
@@ -447,32 +448,33 @@ sign-off times the block. Table 14 gives the result of the hand-off run.
    Ports           Check  Corner        Liberty  Flat, no     Largest         Flat with
                                         (ns)     derate (ns)  difference      derates (ns)
    ==============  =====  ============  =======  ===========  ==============  ===========
-   apb_paddr       setup  ss_100C_1v60  -4.203   -4.203       0.000           -3.439
-   apb_pwdata      setup  ss_100C_1v60  -4.261   -4.261       0.000           -3.494
-   apb_psel        setup  ss_100C_1v60  -5.511   -5.511       0.000           -4.816
-   apb_pwrite      setup  ss_100C_1v60  -5.813   -5.813       0.000           -5.124
-   apb_pstrb       setup  ss_100C_1v60  -6.948   -6.948       0.000           -6.316
-   apb_paddr       hold   ff_n40C_1v95  3.234    3.233        0.000           3.434
-   apb_pwdata      hold   ff_n40C_1v95  3.109    3.109        0.000           3.318
-   apb_psel        hold   ff_n40C_1v95  2.957    2.957        0.000           3.177
-   apb_pwrite      hold   ff_n40C_1v95  3.027    3.027        0.000           3.240
-   apb_pstrb       hold   ff_n40C_1v95  3.188    3.188        0.000           3.397
-   apb_prdata      clock  ss_100C_1v60  11.531   11.507       +0.089          12.082
-   apb_pready      clock  ss_100C_1v60  11.531   11.476       +0.055          12.050
-   apb_pslverr     clock  ss_100C_1v60  11.459   11.397       +0.062          11.967
-   irq             clock  ss_100C_1v60  11.442   11.415       +0.027          11.986
+   apb_paddr       setup  ss_100C_1v60  -1.964   -1.964       0.000           -1.306
+   apb_pwdata      setup  ss_100C_1v60  -2.610   -2.610       0.000           -1.978
+   apb_psel        setup  ss_100C_1v60  -3.357   -3.357       0.000           -2.768
+   apb_pwrite      setup  ss_100C_1v60  -3.559   -3.559       0.000           -2.976
+   apb_pstrb       setup  ss_100C_1v60  -4.801   -4.801       0.000           -4.279
+   apb_paddr       hold   ff_n40C_1v95  2.496    2.496        0.000           2.668
+   apb_pwdata      hold   ff_n40C_1v95  2.407    2.407        0.000           2.581
+   apb_psel        hold   ff_n40C_1v95  2.268    2.268        0.000           2.452
+   apb_pwrite      hold   ff_n40C_1v95  2.305    2.305        0.000           2.484
+   apb_pstrb       hold   ff_n40C_1v95  2.480    2.480        0.000           2.653
+   apb_prdata      clock  ss_100C_1v60  9.450    9.368        -0.099          9.837
+   apb_pready      clock  ss_100C_1v60  9.356    9.284        +0.071          9.748
+   apb_pslverr     clock  ss_100C_1v60  9.275    9.200        +0.075          9.660
+   irq             clock  ss_100C_1v60  9.250    9.220        +0.029          9.681
    ==============  =====  ============  =======  ===========  ==============  ===========
 
 A setup or hold value is the margin that the outside must leave at the
 input, counted from the pclk edge at the port, and a clock value is the
 delay from that edge to the output. Each row gives the worst bit of its
 bus, and the largest difference is that of any one bit. Without derates
-every input arc equals flat timing, and the output arcs, read at the SDC's
-10 fF, lie up to 0.089 ns above it on the safe side, for a cause that was
-not traced. The 5% derates add up to 0.77 ns to a setup margin, 0.22 ns to
-a hold margin and 0.58 ns to an output delay, mostly on the pclk
-tree, whose test-mode delay buffers put the pclk registers about 10.0 ns
-after the port at ss. An integrator that times the view must therefore add
+every input arc equals flat timing. The output arcs, read at the SDC's
+10 fF, lie within 0.099 ns of it: up to 0.075 ns above it on the safe side
+for apb_pready, apb_pslverr and irq, and 0.099 ns below it on one bit of
+apb_prdata, on the unsafe side, for a cause that was not traced. The 5%
+derates add up to 0.66 ns to a setup margin, 0.18 ns to a hold margin and
+0.43 ns to an output delay, mostly on the pclk tree, whose test-mode delay
+buffers put the pclk registers 7.85 ns after the port at ss on average. An integrator that times the view must therefore add
 its own on-chip variation on the block's arcs. The view's setup arcs of
 presetn and rst_pix_n, and its pclk arcs of scan_en, scan_in[1] and
 test_mode, have no path in functional mode, where the SDC bounds the resets
@@ -496,16 +498,15 @@ in its place.
 
 The integrator should expect these items to change in a later hand-off.
 Their figures, causes and runs are in the README and in
-``signoff/pending``; the figures below are those of run top_eco2_pass.
+``signoff/pending``; the figures below are those of run top_eco3_pass.
 
-- Setup in func at ss misses by 0.443 ns on 11 endpoints inside the
-  dispatcher and on the reset path to lane 3, and hold in the test modes
-  misses by up to 0.027 ns on 10 input paths from the APB and s_seg ports.
-  Ports of Table 5 are otherwise met.
-- The clock budgets of section 8.3 are missed (latest sink 6.675 ns
-  against 5.5 ns, skew 0.802 ns against 0.7 ns); clk_pix_out arrives at
-  1.100 ns, within 1.2 ns.
-- Clock pin slew of 157 ps at tt on 16 pins, slew and SRAM output load
-  after the ECO, and one antenna net at an ECO clock buffer.
-- scan_en stands on the west edge in this layout; the next one puts it on
-  the south edge with the other test ports.
+- Setup in func at ss misses by 0.084 ns on 4 endpoints inside the
+  dispatcher (its backdrop write data). Hold passes in every mode and
+  corner, and the ports of Table 5 are met.
+- The clock budgets of section 8.3 are missed (latest sink 6.806 ns
+  against 5.5 ns, skew 0.910 ns against 0.7 ns); clk_pix_out arrives at
+  1.101 ns, within 1.2 ns.
+- Slew over 0.75 ns on 37 pins, up to 1.103 ns, and one SRAM output at
+  28.11 fF against 27.56 fF.
+- The views of section 9 and Tables 4 and 14 are those of the layout of
+  run top_eco2_pass; they will be written again from the released layout.

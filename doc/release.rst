@@ -57,11 +57,7 @@ commit they were built from.
 Each open item stands in ``signoff/pending`` with its figure, cause and
 run, and in the README's list of open items. In short:
 
-- The top's sign-off (run top_eco2_pass): setup in func at ss, hold in the
-  test modes at ff and tt, slew and SRAM output load after the ECO, clock
-  pin slew at tt, and one antenna net at an ECO clock buffer, which the flow
-  after that run mends.
-- The clock insertion and skew budgets of the own clock check, and the flat
-  timing that includes the lanes.
-- scan_en stands on the west edge in run top_eco2_pass; the floorplan after
-  that run puts it back on the south edge.
+- The top's sign-off (run top_eco3_pass): setup in func at ss (-0.084 ns
+  on 4 endpoints), slew on 37 pins and one SRAM output's load.
+- The clock insertion and skew budgets of the own clock check, and the
+  flat timing's setup, which misses on the same 4 endpoints.

@@ -11,55 +11,55 @@ level, `rast_top`, around the lane partition `rast_lane`.
 ![Routed top](runs/rast_top_routed.png)
 
 The picture is the routed top level, `rast_top`, after its ECO (run
-`top_eco2_pass`): the PLL in the northwest corner, the four lanes along the
+`top_eco3_pass`): the PLL in the northwest corner, the four lanes along the
 north edge and the eight SRAMs in two rows in the south half. The routed
 lane, `rast_lane`, is shown in `runs/rast_lane_routed.png` (run
-`lane_rebuild_pass`). Both pictures were rendered by
-`scripts/render_layout.py` from the final databases of those runs.
+`lane_rebuild_pass`, the same lane as run `lane_eco3_pass`). Both pictures
+were rendered by `scripts/render_layout.py` from the final databases of
+those runs.
 
 ## Status
 
 The design is **not signed off**. The figures of this file come from runs
-`lane_rebuild_pass` and `top_eco2_pass`, both built by `make final` from an
-empty build folder and signed off on commit a4476a2 (`runs/top_eco2_pass.rst`).
-The RTL is that of commit 24f8acb in both. Commits after a4476a2 change the
-flow (a diode at each ECO clock split, leaf splits from 0.22 ns, a 0.1 ns
-hold margin in the ECO, scan_en's pin side) and the records; the top has
-not been built with them. A trial of that ECO on a copy of the routed top
-is in `runs/top_eco2_pass.rst`, section 6.
+`lane_eco3_pass` and `top_eco3_pass`, both built by `make final` and
+signed off on commit 9510dcc (`runs/top_eco3_pass.rst`). The RTL is that
+of commit 24f8acb in both. The commits after 9510dcc give the top's own
+registers a reset tree by location at the tree stage (the chain of
+placement's repair buffers that they kept led the setup misses before the
+ECO), and the records; no sign-off run has been made on them.
 
-- `rast_lane`: SIGNOFF PASS, 28 checks passed (run `lane_rebuild_pass`,
-  the figures of run `lane_final_pass` to the last digit).
+- `rast_lane`: SIGNOFF PASS, 28 checks passed (run `lane_eco3_pass`, the
+  figures of runs `lane_rebuild_pass` and `lane_final_pass` to the last
+  digit).
 - `rast_top`: SIGNOFF FAIL, 26 checks passed (DRC, LVS, IR, routing,
   crossings, bench, gate-level simulation, coverage, mutants, levels among
-  them); slack failed, antenna, clocks and electrical open (run
-  `top_eco2_pass`). Slack failed on rows that the run read from the pending
-  rows of run `top_eco_pass`: the scan output row under which nothing
-  failed any more, and test-mode hold at tt, which had no row. Every miss of
-  the run now has its row in `signoff/pending`; no whole run has been made
-  since.
+  them); slack failed, electrical open (run `top_eco3_pass`). Setup in func
+  at ss misses by 0.084 ns on 4 endpoints; 37 pins miss the slew limit and
+  one SRAM output the load limit. Antenna, clocks and test-mode hold
+  failed only on pending rows under which nothing failed any more; those
+  rows are gone from `signoff/pending`.
 
 Table 1 gives the targets against the results. Each figure names its run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pixel clock | 90 MHz (11.111 ns) at ss_100C_1v60 | lane: setup +0.251 ns at ss, hold +0.022 ns at ff. Top: setup -0.443 ns on 11 endpoints in func at ss (-0.51 ns in run `top_eco_pass`); hold +0.067 ns at ss and +0.046 ns at ff in func; in the test modes hold -0.027 ns at ff on 10 input paths and -0.007 ns at tt on one | `lane_rebuild_pass`, `top_eco2_pass` |
-| Flat timing, both levels | as above | func setup -0.808 ns at ss on 128 endpoints, led by recovery into lane 3's control flops from the top's reset synchroniser, which only flat timing sees in full; shift and capture setup +0.218 ns at ss, hold -0.004 ns at ff on one endpoint (`scripts/flat_timing.sh`) | `top_eco2_pass` |
+| Pixel clock | 90 MHz (11.111 ns) at ss_100C_1v60 | lane: setup +0.251 ns at ss, hold +0.022 ns at ff. Top: setup -0.084 ns on 4 endpoints in func at ss (-0.443 ns on 11 in run `top_eco2_pass`); hold +0.140 ns at ss and +0.099 ns at ff in func, +0.102 ns at ff and +0.163 ns at tt in the test modes | `lane_eco3_pass`, `top_eco3_pass` |
+| Flat timing, both levels | as above | func setup -0.084 ns at ss on the same 4 endpoints (-0.808 ns in run `top_eco2_pass`, led by recovery into lane 3, which now passes); shift and capture setup +0.716 ns at ss, hold +0.022 ns at ff (`scripts/flat_timing.sh`) | `top_eco3_pass` |
 | Throughput | at most 64.2 cycles a pair | 64.0 | bench `test=workload` in both runs |
-| Frame | 1.04 M cycles (11.5 ms at 90 MHz) | 1,038,864 cycles, 1920 x 720 at three pieces a tile | `runs/frame_run.rst`, repeated in the own checks of `top_eco2_pass` |
-| Lane cells | 37,000 planned | 27,079 at synthesis, 31,115 placed with taps and tree | `lane_rebuild_pass` |
-| Top cells | 28,000 planned | 29,077 at synthesis, 40,458 placed with the ECO, besides 13 macros and the taps | `top_eco2_pass` |
-| Coverage | 90% of lines and branches | lane 100% and 99.3%, top 98.5% and 97.6% | `lane_rebuild_pass`, `top_eco2_pass` |
-| Mutants | 85% caught, 70% in control logic | lane 28 of 30, top 27 of 30; 20 of 20 each | `lane_rebuild_pass`, `top_eco2_pass`, `runs/mutants.rst` |
-| Clock insertion | PLL pin to every flop and SRAM at most 5.5 ns | latest sink 6.675 ns, earliest 5.873 ns at ss in func mode, flat with extracted parasitics (`scripts/flat_timing.sh --clock-tree`) | `top_eco2_pass` |
-| Lane insertion (R11) | 2.0 ns, 2.5 ns through a gate | 3.40 to 3.73 ns from the lane's pin on the routed lane alone; top to lane pin 2.69 to 2.84 ns (lanes 3.44 to 3.77 ns in place) against 3.0 ns | `lane_tree_pass`, `top_eco2_pass` |
-| Skew, clk_pix_out | 0.7 ns, 1.2 ns | skew 0.802 ns, clk_pix_out 1.100 ns | `top_eco2_pass` |
-| Port skew, clock pin slew | 0.3 ns (lane), 0.5 ns (top) at ss; 150 ps at tt | lane 0.093 ns and 107 ps; top port skew 0.343 ns, clock pin slew 157.0 ps on 16 pins at tt (278.8 ps in run `top_eco_pass`) | `lane_rebuild_pass`, `top_eco2_pass` |
-| Router, antenna, DRC, LVS | clean | lane: clean. Top: router 0 violations, LVS clean, DRC clean (0 markers), one antenna net at an ECO clock split buffer (met2, ratio 500.24 against 400); the PLL's fbdiv[0] passes since the met5 tracks across the PLL's halo are free | `lane_rebuild_pass`, `top_eco2_pass` |
-| Slew, load | 0.75 ns, the cells' and macros' limits | lane: clean. Top: 221 pins over at ss, up to 1.457 ns (476 pins up to 3.25 ns in run `top_eco_pass`); 4 SRAM outputs up to 33.4 fF against 27.6 fF | `lane_rebuild_pass`, `top_eco2_pass` |
-| IR drop | VDD and VSS 3% over both levels (top 2%, lane 1%), VDDA 2% | summed over both levels (`scripts/ir_sum.py`): VDD 0.076%, VSS 0.079%, VDDA 0.029% (top 0.067%, 0.071% and 0.029%; lane 0.009% and 0.008%) | `lane_rebuild_pass`, `top_eco2_pass` |
-| Scan | eight chains, lockup latch, shift simulation | eight chains through both levels, one lockup latch; random data shifted through all eight on the final netlists of both levels (`scripts/scan_shift.sh`) | `top_eco2_pass` |
-| Power | none given | lane 31.7 mW, top 307.0 mW with the four lanes, at tt on the workload | `lane_rebuild_pass`, `top_eco2_pass` |
+| Frame | 1.04 M cycles (11.5 ms at 90 MHz) | 1,038,864 cycles, 1920 x 720 at three pieces a tile | `runs/frame_run.rst`, repeated in the own checks of `top_eco3_pass` |
+| Lane cells | 37,000 planned | 27,079 at synthesis, 31,115 placed with taps and tree | `lane_eco3_pass` |
+| Top cells | 28,000 planned | 29,077 at synthesis, 40,593 placed with the ECO, besides 13 macros and the taps | `top_eco3_pass` |
+| Coverage | 90% of lines and branches | lane 100% and 99.3%, top 98.5% and 97.6% | `lane_eco3_pass`, `top_eco3_pass` |
+| Mutants | 85% caught, 70% in control logic | lane 28 of 30, top 27 of 30; 20 of 20 each | `lane_eco3_pass`, `top_eco3_pass`, `runs/mutants.rst` |
+| Clock insertion | PLL pin to every flop and SRAM at most 5.5 ns | latest sink 6.806 ns, earliest 5.895 ns at ss in func mode, flat with extracted parasitics (`scripts/flat_timing.sh --clock-tree`) | `top_eco3_pass` |
+| Lane insertion (R11) | 2.0 ns, 2.5 ns through a gate | 3.40 to 3.73 ns from the lane's pin on the routed lane alone; top to lane pin 2.64 to 2.85 ns (lanes 3.43 to 3.77 ns in place) against 3.0 ns | `lane_tree_pass`, `top_eco3_pass` |
+| Skew, clk_pix_out | 0.7 ns, 1.2 ns | skew 0.910 ns, clk_pix_out 1.101 ns | `top_eco3_pass` |
+| Port skew, clock pin slew | 0.3 ns (lane), 0.5 ns (top) at ss; 150 ps at tt | lane 0.093 ns and 107 ps; top 0.345 ns and 125.6 ps | `lane_eco3_pass`, `top_eco3_pass` |
+| Router, antenna, DRC, LVS | clean | clean at both levels | `lane_eco3_pass`, `top_eco3_pass` |
+| Slew, load | 0.75 ns, the cells' and macros' limits | lane: clean. Top: 37 pins over at ss, up to 1.103 ns (221 pins up to 1.457 ns in run `top_eco2_pass`); one SRAM output at 28.11 fF against 27.56 fF | `lane_eco3_pass`, `top_eco3_pass` |
+| IR drop | VDD and VSS 3% over both levels (top 2%, lane 1%), VDDA 2% | summed over both levels (`scripts/ir_sum.py`): VDD 0.076%, VSS 0.079%, VDDA 0.029% (top 0.067%, 0.071% and 0.029%; lane 0.009% and 0.008%) | `lane_eco3_pass`, `top_eco3_pass` |
+| Scan | eight chains, lockup latch, shift simulation | eight chains through both levels, one lockup latch; random data shifted through all eight on the final netlists of both levels (`scripts/scan_shift.sh`) | `top_eco3_pass` |
+| Power | none given | lane 31.7 mW, top 307.2 mW with the four lanes, at tt on the workload | `lane_eco3_pass`, `top_eco3_pass` |
 
 ## Closed and open
 
@@ -75,47 +75,54 @@ Closed:
 - Both levels from RTL to GDS with `make final`: scan stitching through the
   port buffers, the lane's planned clock tree and its views at three
   corners each from a session of its own, the top's placed clk_pix trunk
-  with its taps balanced at the tree stage, free met5 tracks across the
-  PLL's halo for its 22 pins, a tie cell beside each constant load, the
-  pclk delay chain for the test modes, routing, antenna repair, and at the
-  top an ECO on the routed database (clock trims, leaf splits by location,
-  buffers beside SRAM outputs, repair to a setup margin, incremental routing
-  with restarts) that feeds the finish stage and GDS. On an empty build
-  folder `make final` rebuilt both levels; the stage times are in
-  `runs/top_eco2_pass.rst`.
-- The lane: SIGNOFF PASS (run `lane_rebuild_pass`).
+  with its taps balanced at the tree stage, a placed repeater trunk from
+  the clk_pix reset synchroniser to the lanes' rst_n pins, free met5
+  tracks across the PLL's halo for its 22 pins, a tie cell beside each
+  constant load, the pclk delay chain for the test modes, routing, antenna
+  repair, and at the top three ECO passes on the routed database (clock
+  trims, leaf splits by location, buffers beside SRAM outputs, repair to a
+  setup margin, electrical repair after timing repair, incremental
+  routing with restarts), each on the routed result of the one before,
+  whose last feeds the finish stage and GDS. The stage times are in
+  `runs/top_eco2_pass.rst`; each ECO pass takes about 13 minutes.
+- The lane: SIGNOFF PASS (run `lane_eco3_pass`).
+- The top's antenna, clock and test-mode hold checks: they pass in run
+  `top_eco3_pass` (clock pin slew 125.6 ps at tt, hold +0.102 ns at ff in
+  the test modes).
 - `make handoff`, which writes the hand-off views of both levels; its
   manifest `runs/handoff_manifest.txt` is that of runs `top_eco2_pass` and
-  `lane_rebuild_pass` on commit a4476a2.
+  `lane_rebuild_pass` on commit a4476a2 and has not been made again.
 - The own checks of `make signoff` (`scripts/signoff.sh`), run on the
-  final databases and the runs `lane_rebuild_pass` and `top_eco2_pass`
-  (`OWN_ONLY=1`, `build/signoff/own_eco2_pass`): the lane's floorplan, scan
-  shift simulation, four-state reset check and summed IR drop pass; the
-  top's floorplan (scan_en), flat timing and the clock budgets fail (Table
-  1, `signoff/pending`). The PLL views check failed on that commit on a
-  stale line citation in `doc/pll.rst`, which the next commit corrects; it
-  passes on the present commit. The whole-frame run repeated its figure of
-  `runs/frame_run.rst`, 1,038,864 cycles.
+  final databases and the runs `lane_eco3_pass` and `top_eco3_pass`
+  (`OWN_ONLY=1`, `build/signoff/own_eco3_pass`): both floorplans, the
+  summed IR drop (run again once the top's report stood, as the script ran
+  it before), the scan shift simulation, the four-state reset check, the
+  PLL views check and the whole-frame run (1,038,864 cycles) pass; flat
+  timing fails on the command's four setup endpoints and the clock budgets
+  fail (Table 1, `signoff/pending`).
 
 Open:
 
-- The top's sign-off (run `top_eco2_pass`): every miss is in
-  `signoff/pending` with its figure and cause. Setup in func at ss: -0.443
-  ns on 11 endpoints, the dispatcher's tile_q to its winding read port
-  through two chains of wire buffers, and recovery from the top's clk_pix
-  reset synchroniser to lane 3's rst_n. Hold in the test modes: -0.027 ns
-  at ff on 10 APB and s_seg input paths, -0.007 ns at tt on one. Slew up to
-  1.457 ns on 221 pins and four SRAM outputs up to 33.4 fF after the ECO's
-  reroute. Clock pin slew 157.0 ps at tt on 16 pins. One antenna net at an
-  ECO clock split buffer, which the flow after that run mends with a diode
-  (a trial of that ECO on the same database ended with no antenna net).
-- scan_en stands on the west edge in run `top_eco2_pass`; `floorplan.py`
-  puts it back on the south edge from commit da30cf0.
+- The top's sign-off (run `top_eco3_pass`): every miss is in
+  `signoff/pending` with its figure and cause. Setup in func at ss: -0.084
+  ns on 4 endpoints, disp_read_half[1] to the dispatcher's backdrop write
+  data; the ECO's last pass had them at +0.155 ns on placement estimates
+  of the nets that it changed, which each pass found 0.3 to 0.35 ns
+  optimistic once routed. Slew up to 1.103 ns on 37 pins: a wire buffer of
+  placement's repair whose net crosses lane 1 on met5 to u_packer with 22
+  antenna diodes, scan_en crossing lane 0 to u_packer, SRAM din0 and addr0
+  nets and dispatcher nets that the last pass rerouted. One SRAM output at
+  28.11 fF against 27.56 fF.
+- The top's reset tree by location (commits after 9510dcc) is built by
+  `make final` but has no sign-off run; its effect on placement estimates
+  is in `runs/top_eco3_pass.rst`, section 6.
 - The clock insertion budget (R11): three designed attempts (stock tree,
   planned lane tree, cloned lane gates) missed it; the best figures are in
   Table 1. The farthest lane pin is 5 mm of route from the PLL, and a lane
   tree in sky130hd needs about 1.9 ns or more (`runs/lane_gate_clones.rst`),
-  against 5.5 ns in all. It stays open with the own check's figures.
+  against 5.5 ns in all. It stays open with the own check's figures. The
+  skew (0.910 ns) is led by a pin that the ECO moved to a leaf split buffer
+  for clock pin slew, which adds about 0.2 ns.
 - Release 1.0: `signoff run --release` needs both levels with nothing
   open, so no release has been made (`doc/release.rst`).
 - Mutant survivors: top 4, 8 and 22, lane 0 and 14, each argued in
@@ -133,9 +140,14 @@ Open:
   stage: the lane passes sign-off on its routed database, and a new lane
   database would rerun the top from its clock tree.
 - The ECO's repair judges the nets that it changes by placement
-  estimates. With a setup margin of 0.3 ns it reached +0.181 ns, and the
-  routed top came out at -0.443 ns; hold repaired to +0.050 ns at ff came
-  out at -0.027 ns in the test modes (`runs/top_eco2_pass.rst`).
+  estimates, which each of the three passes found 0.3 to 0.35 ns
+  optimistic at ss on the repaired paths once routed (+0.048, +0.156 and
+  +0.155 ns estimated; -0.221, -0.187 and -0.084 ns routed,
+  `runs/top_eco3_pass.rst`). The passes narrow the miss but do not close
+  it, and each reroute leaves some nets over the slew limit.
+- Wire buffers of placement's repair can stand on the far side of the lane
+  row from their loads, so that their nets cross a lane on met5 and take
+  antenna diodes (net7121 and scan_en to u_packer, run `top_eco3_pass`).
 - The ECO's detailed route stops on DRT-1231 in its first session on the
   routed top, and the stage runs it again; a marker on a net that the
   router ripped up near the PLL's pins came back in each session until the
