@@ -101,7 +101,7 @@ while { [llength $reset_old_nets] } {
     continue
   }
   if { ![regexp {__(clk)?buf_\d+$} [[$driver getMaster] getName]] } {
-    utl::error FLW 940 "Reset net [$net getName] lost its loads, and its driver [$driver getName] is no buffer"
+    utl::error FLW 820 "Reset net [$net getName] lost its loads, and its driver [$driver getName] is no buffer"
   }
   set input [[$driver findITerm A] getNet]
   odb::dbInst_destroy $driver
@@ -154,10 +154,10 @@ for {set k [expr {[llength $stops] - 1}]} {$k >= 0} {incr k -1} {
 foreach entry $reset_lanes {
   set net [[lindex $entry 0] getNet]
   if { ![string match rst_pix_lane_* [$net getName]] } {
-    utl::error FLW 941 "[lindex $entry 3]/rst_n is on [$net getName], not on its drop buffer"
+    utl::error FLW 821 "[lindex $entry 3]/rst_n is on [$net getName], not on its drop buffer"
   }
 }
-utl::info FLW 942 [format "clk_pix reset to the lanes: %d repeaters and %d drop buffers over %.0f um,\
+utl::info FLW 822 [format "clk_pix reset to the lanes: %d repeaters and %d drop buffers over %.0f um,\
   %d buffers of the placed tree removed" [llength $stops] [llength $reset_drops] $reset_length $reset_removed]
 
 # ------------------------------------------------------------------------------
@@ -296,7 +296,7 @@ lassign [::reset_node $tree_pins 0] top_pin top_x top_y
 # The root now drives the two trunks' first repeaters alone
 set left [llength [get_pins -of_objects $reset_root -filter "direction == input"]]
 if { $left != 2 } {
-  utl::error FLW 943 "clk_pix reset root keeps $left inputs, not the lane trunk and the register tree"
+  utl::error FLW 823 "clk_pix reset root keeps $left inputs, not the lane trunk and the register tree"
 }
-utl::info FLW 944 [format "clk_pix reset tree: %d pins, %d placed buffers removed, %d nodes (%d leaves), %d repeaters" \
+utl::info FLW 824 [format "clk_pix reset tree: %d pins, %d placed buffers removed, %d nodes (%d leaves), %d repeaters" \
   [llength $tree_pins] [llength $old_bufs] $::reset_node_index $::reset_leaves $::reset_feed_index]
