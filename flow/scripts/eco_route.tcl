@@ -5,7 +5,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 # ECO_STEM names the pass, as in eco.tcl
 if { ![info exists ::env(ECO_STEM)] } {
-  utl::error FLW 990 "ECO_STEM is not set"
+  utl::error FLW 825 "ECO_STEM is not set"
 }
 set eco_stem $::env(ECO_STEM)
 set unrouted $::env(RESULTS_DIR)/${eco_stem}_unrouted.odb
