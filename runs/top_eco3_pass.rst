@@ -186,3 +186,58 @@ pin was over the slew limit. Two earlier forms were tried the same way and
 dropped: split by count alone, a leaf of 11 pins drove 0.48 pF (1.16 ns of
 slew); with a repeater every 400 um, the farthest pin took 19 stages and
 +1.55 ns.
+
+7 Trial of the reset tree
+=========================
+
+``make final`` on commit 94466ad rebuilt the top from its tree stage with
+the reset tree of section 6 (the lane and the top's placement were those
+of run top_eco3_pass). Commits 1ea69ae and 169aaae after it change only
+message numbers. Table 5 gives the ECO's log lines of that build beside
+those of run top_eco3_pass.
+
+.. table:: Table 5 ECO passes with the reset tree
+
+   ===============================  ====================  ====================
+   Figure                           top_eco3_pass         reset tree
+   ===============================  ====================  ====================
+   pass 1, routed input setup, ss   -2.105 ns             -2.107 ns
+   pass 1, routed input hold, ss    -1.480 ns             -1.543 ns
+   pass 2, routed input setup, ss   -0.221 ns             -0.359 ns
+   pass 2, routed input slew / cap  159 / 3               96 / 1
+   pass 3, routed input setup, ss   -0.187 ns             -0.162 ns
+   pass 3, routed input hold ss/ff  +0.141 / +0.100 ns    +0.294 / +0.100 ns
+   pass 3, routed input slew / cap  89 / 0                8 / 1
+   pass 3, before routing, setup    +0.155 ns             +0.185 ns
+   antenna nets after pass 3        0                     0
+   ===============================  ====================  ====================
+
+``signoff run signoff/rast_top.toml -j 12 --only slack,electrical,clocks,antenna``
+on that build, with the pending rows of commit 1ea69ae, is no sign-off
+(SIGNOFF PARTIAL); its folder is ``build/signoff/top_reset_trial``.
+It closed with::
+
+   SIGNOFF PARTIAL rast_top (not signed off): 2 passed; open: slack, electrical
+
+.. table:: Table 6 Trial of the reset tree against run top_eco3_pass
+
+   ===========================  ==============================  ==============================
+   Check                        top_eco3_pass                   reset tree (partial run)
+   ===========================  ==============================  ==============================
+   setup, func, ss              -0.084 ns, 4 endpoints          -0.042 ns, 2 endpoints (the same
+                                                                path, to bd_wdata0[11])
+   hold, worst                  +0.099 ns                       +0.102 ns
+   slew                         37 pins, up to 1.103 ns         13 pins, up to 0.990 ns
+   capacitance                  1 SRAM pin, 28.11 fF            1 SRAM pin (u_backdrop0
+                                                                dout1[1]), 28.36 fF
+   clocks, antenna              pass                            pass
+   ===========================  ==============================  ==============================
+
+Of the 13 slew pins, scan_en into u_packer over lane 0 (0.990 ns) is as
+before; two are reset tree nodes whose nets reach u_packer, north of the
+lane row, over the lanes on met5 (0.984 and 0.976 ns), since the tree's
+repeater chains run straight and no repeater can stand on a lane; the rest
+are u_seg_store2's din0[27..29] (up to 0.917 ns) and dispatcher nets at
+0.752 ns. The wire buffer over lane 1 of run top_eco3_pass is gone with
+the old reset chain. The remaining checks of a whole sign-off were not
+run on this build.

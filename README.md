@@ -113,9 +113,13 @@ Open:
   antenna diodes, scan_en crossing lane 0 to u_packer, SRAM din0 and addr0
   nets and dispatcher nets that the last pass rerouted. One SRAM output at
   28.11 fF against 27.56 fF.
-- The top's reset tree by location (commits after 9510dcc) is built by
-  `make final` but has no sign-off run; its effect on placement estimates
-  is in `runs/top_eco3_pass.rst`, section 6.
+- The top's reset tree by location (commit 94466ad and later) has no
+  whole sign-off run. A partial run on its build (`--only
+  slack,electrical,clocks,antenna`, `runs/top_eco3_pass.rst`, section 7)
+  gave setup -0.042 ns on 2 endpoints, 13 slew pins up to 0.990 ns and one
+  SRAM output at 28.36 fF, clocks and antenna passing. Two of its slew
+  pins are tree nets that reach u_packer over the lanes on met5, where no
+  repeater can stand; scan_en still reaches u_packer the same way.
 - The clock insertion budget (R11): three designed attempts (stock tree,
   planned lane tree, cloned lane gates) missed it; the best figures are in
   Table 1. The farthest lane pin is 5 mm of route from the PLL, and a lane
@@ -148,6 +152,9 @@ Open:
 - Wire buffers of placement's repair can stand on the far side of the lane
   row from their loads, so that their nets cross a lane on met5 and take
   antenna diodes (net7121 and scan_en to u_packer, run `top_eco3_pass`).
+  The reset tree's repeater chains run straight, so its nets to u_packer
+  cross the lanes the same way; routing them through the channels between
+  the lanes is not done.
 - The ECO's detailed route stops on DRT-1231 in its first session on the
   routed top, and the stage runs it again; a marker on a net that the
   router ripped up near the PLL's pins came back in each session until the
