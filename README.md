@@ -26,7 +26,9 @@ signed off on commit 9510dcc (`runs/top_eco3_pass.rst`). The RTL is that
 of commit 24f8acb in both. The commits after 9510dcc give the top's own
 registers a reset tree by location at the tree stage (the chain of
 placement's repair buffers that they kept led the setup misses before the
-ECO), and the records; no sign-off run has been made on them.
+ECO), and the records; no whole sign-off run has been made on them, and a
+partial one on the reset tree's build is in `runs/top_eco3_pass.rst`,
+section 7.
 
 - `rast_lane`: SIGNOFF PASS, 28 checks passed (run `lane_eco3_pass`, the
   figures of runs `lane_rebuild_pass` and `lane_final_pass` to the last
