@@ -26,7 +26,7 @@ HOOKS       = $(FLOW_DIR)/scripts
         lane-synth lane-floorplan lane-place lane-cts lane-abstract \
         lane-global-route lane-route lane-final \
         lane-views top-synth top-floorplan top-place \
-        top-cts top-clock-tree top-global-route top-route lane-eco top-eco top-eco2 top-eco3 top-eco4 top-final final handoff signoff \
+        top-cts top-clock-tree top-global-route top-route lane-eco top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-final final handoff signoff \
         ci ci-model ci-bench-lane ci-bench-top ci-early-lane ci-early-top \
         ci-lane-view ci-top-plan ci-floorplan ci-reset ci-pll-views frame-run
 
@@ -217,13 +217,13 @@ top-route: top-global-route
 	  --results $(TOP_RESULTS)/5_route.odb \
 	  --run '$(TOP_ROUTE_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc'
 
-# The top finishes from the last pass of its ECO: 5_7_eco.odb takes the
+# The top finishes from the last pass of its ECO: 5_8_eco.odb takes the
 # place of 5_route.odb, which the finish stage reads. The first pass reads
 # 5_3_fillcell.odb, so a rerun starts from the routed database again.
-top-final: top-eco4
-	$(STAGE) $(STAMPS)/top-final --inputs $(STAMPS)/top-eco4 \
+top-final: top-eco5
+	$(STAGE) $(STAMPS)/top-final --inputs $(STAMPS)/top-eco5 \
 	  --results $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds \
-	  --run 'cp $(TOP_RESULTS)/5_7_eco.odb $(TOP_RESULTS)/5_route.odb \
+	  --run 'cp $(TOP_RESULTS)/5_8_eco.odb $(TOP_RESULTS)/5_route.odb \
 	         && $(TOP_ROUTE_ORFS) do-finish && $(TOP_ROUTE_ORFS) do-gds'
 
 # ECO on the routed database of each level: clock trims, repair against each
@@ -248,8 +248,13 @@ top-final: top-eco4
 # that repair leaves over a limit, and takes a net still over one whose
 # driver and load stand across a macro round the macro with repeaters
 # (eco_last.tcl, which runs eco.tcl first; one slew pin at 0.859 ns in run
-# top_eco4_pass, on a nand2_8 already). The top's last pass feeds its
-# finish stage.
+# top_eco4_pass, on a nand2_8 already). That pass left one pin 3.3 ps over
+# its slew limit at sign-off (u_seg_store3/u_macro/addr0[0], 0.7533 ns
+# against 0.75 ns at ss, run top_crossing_pass), on net3596, which the pass
+# had not changed: it judges unchanged nets by its input's extraction, on
+# which the net was within its limit, while 33 nets rerouted beside it. A
+# fifth pass, the same as the fourth, repairs that result on its own
+# extraction; its last pass feeds the top's finish stage.
 # The lane's does not:
 # the lane passes sign-off on its routed database, and a new lane database
 # would rerun the top from its clock tree.
@@ -304,6 +309,11 @@ top-eco4: top-eco3
 	$(STAGE) $(STAMPS)/top-eco4 --inputs $(STAMPS)/top-eco3 $(HOOKS)/eco_last.tcl \
 	  --results $(TOP_RESULTS)/5_7_eco.odb \
 	  --run '$(call ECO_STEPS,$(TOP_RESULTS),ECO_USEFUL_SKEW=1 $(TOP_ROUTE_ORFS),$(TOP_LOGS),5_6_eco.odb,5_7_eco,$(ECO_LAST))'
+
+top-eco5: top-eco4
+	$(STAGE) $(STAMPS)/top-eco5 --inputs $(STAMPS)/top-eco4 $(HOOKS)/eco_last.tcl \
+	  --results $(TOP_RESULTS)/5_8_eco.odb \
+	  --run '$(call ECO_STEPS,$(TOP_RESULTS),ECO_USEFUL_SKEW=1 $(TOP_ROUTE_ORFS),$(TOP_LOGS),5_7_eco.odb,5_8_eco,$(ECO_LAST))'
 
 final: lane-final lane-views top-final
 
