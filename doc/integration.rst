@@ -500,14 +500,11 @@ The integrator should expect these items to change in a later hand-off.
 Their figures, causes and runs are in the README and in
 ``signoff/pending``.
 
-- One pin over the slew limit, the address input
-  u_seg_store3/u_macro/addr0[0] at 0.7533 ns against 0.75 ns at ss (run
-  top_crossing_pass). Setup (+0.158 ns) and hold (+0.0997 ns) pass in every
-  mode and corner there, flat timing across both levels passes (func
-  setup +0.158 ns at ss, hold +0.022 ns at ff), and the load limits are
-  met.
 - The clock budgets of section 8.3 are missed (latest sink 6.900 ns
-  against 5.5 ns, skew 0.997 ns against 0.7 ns; clk_pix_out at 1.112 ns,
-  within 1.2 ns), as the own check read them in run top_crossing_pass.
+  against 5.5 ns, skew 0.991 ns against 0.7 ns; clk_pix_out at 1.112 ns,
+  within 1.2 ns), as the own check read them in run top_eco5_pass. Setup
+  (+0.153 ns) and hold (+0.0997 ns) pass in every mode and corner there,
+  and flat timing across both levels passes (func setup +0.153 ns at ss,
+  hold +0.022 ns at ff).
 - The views of section 9 and Tables 4 and 14 are those of the layout of
   run top_eco2_pass; they will be written again from the released layout.

@@ -10,10 +10,12 @@ Mistassini-RAST release 1.0
 ========
 
 Release 1.0 has not been made. ``signoff run --release`` applies the
-release bars, under which an open item fails, and the top level still has
-open items (section 4). The lane passes sign-off (run lane_resize_pass).
-These notes list what the release will hand over and where each part stands;
-the figures against the targets, each with its run, are those of Table 1 of
+release bars, under which an open item fails. The lane passes sign-off
+(run lane_resize_pass). The top's run top_eco5_pass failed only on a
+pending row that had nothing left to cover, since every check of the
+layout passed; the row was removed after the run (section 4). These notes
+list what the release will hand over and where each part stands; the
+figures against the targets, each with its run, are those of Table 1 of
 the README, which names the commit they come from.
 
 2 Deliverables
@@ -57,7 +59,6 @@ commit they were built from.
 Each open item stands in the README's list of open items with its figure,
 cause and run, and in ``signoff/pending`` where it has a row. In short:
 
-- The top's sign-off (run top_crossing_pass): one pin over the slew limit
-  (0.7533 ns against 0.75 ns at ss); setup, hold and the load limits pass.
+- A sign-off run of the top with that pending row removed.
 - The clock insertion and skew budgets of the own clock check (run
-  top_crossing_pass).
+  top_eco5_pass), in ``signoff/pending`` as the project's own rows.

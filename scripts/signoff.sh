@@ -36,6 +36,26 @@ step() {
   fi
 }
 
+# Own checks that read neither level's sign-off run go in the background
+# from the start, each with its exit status in NAME.rc, and are judged after
+# the rest; a missing status is a failure.
+early=()
+early_step() {
+  local name=$1
+  shift
+  rm -f "$OUT/$name.rc"
+  ( "$@" > "$OUT/$name.log" 2>&1; echo $? > "$OUT/$name.rc" ) &
+  early+=("$name")
+}
+
+early_step floorplan_lane openroad -no_init -exit -python scripts/check_floorplan.py rast_lane \
+  "$LANE_RESULTS/6_final.odb"
+early_step floorplan_top openroad -no_init -exit -python scripts/check_floorplan.py rast_top \
+  "$TOP_RESULTS/6_final.odb"
+early_step reset_check bash scripts/reset_check.sh
+early_step pll_views "$PYTHON" scripts/pll_views_check.py
+early_step frame_run "$PYTHON" scripts/frame_run.py --out build/frame_run
+
 # ------------------------------------------------------------------------------
 # Sign-off command
 # ------------------------------------------------------------------------------
@@ -54,17 +74,22 @@ fi
 # Own checks
 # ------------------------------------------------------------------------------
 
-step floorplan_lane openroad -no_init -exit -python scripts/check_floorplan.py rast_lane \
-  "$LANE_RESULTS/6_final.odb"
-step floorplan_top openroad -no_init -exit -python scripts/check_floorplan.py rast_top \
-  "$TOP_RESULTS/6_final.odb"
 step ir_sum "$PYTHON" scripts/ir_sum.py "$LANE_RUN/report.json" "$TOP_RUN/report.json"
 step flat_timing bash scripts/flat_timing.sh "$LANE_RUN" "$TOP_RUN" "$OUT/flat_timing"
 step clock_tree bash scripts/flat_timing.sh --clock-tree "$LANE_RUN" "$TOP_RUN" "$OUT/clock_tree"
 step scan_shift bash scripts/scan_shift.sh "$LANE_RUN/layout/final.v" "$TOP_RUN/layout/final.v"
-step reset_check bash scripts/reset_check.sh
-step pll_views "$PYTHON" scripts/pll_views_check.py
-step frame_run "$PYTHON" scripts/frame_run.py --out build/frame_run
+
+wait
+for name in "${early[@]}"; do
+  echo "== $name"
+  if [ "$(cat "$OUT/$name.rc" 2>/dev/null)" = 0 ]; then
+    echo "   passed ($OUT/$name.log)"
+  else
+    echo "   FAILED ($OUT/$name.log)"
+    tail -5 "$OUT/$name.log" | sed 's/^/   /'
+    failed+=("$name")
+  fi
+done
 
 echo
 if [ ${#failed[@]} -eq 0 ]; then

@@ -11,7 +11,7 @@ level, `rast_top`, around the lane partition `rast_lane`.
 ![Routed top](runs/rast_top_routed.png)
 
 The picture is the routed top level, `rast_top`, after its ECO (run
-`top_crossing_pass`): the PLL in the northwest corner, the four lanes along the
+`top_eco5_pass`): the PLL in the northwest corner, the four lanes along the
 north edge and the eight SRAMs in two rows in the south half. The routed
 lane, `rast_lane`, is shown in `runs/rast_lane_routed.png` (run
 `lane_rebuild_pass`, the same lane as run `lane_eco3_pass`). Both pictures
@@ -20,45 +20,48 @@ those runs.
 
 ## Status
 
-The design is **not signed off**. The figures of this file come from runs
-`lane_resize_pass` and `top_crossing_pass`, whole sign-offs with
-`--record` of both levels built by `make final` on this machine from an
-empty `build/`: the lane and the top up to its third ECO pass from commit
-1fbf89c, the top's last ECO pass and finish stage from commit 236ac20,
-whose flow differs only in that pass (`runs/top_crossing_pass.rst`). The
-lane's 13 recorded figures equal those of run `lane_eco3_pass` to the last
-digit. Figures that these runs did not give name their own run. The RTL is
-that of commit 24f8acb throughout.
+The design is **not signed off**: no run of the top has yet closed with
+SIGNOFF PASS. The figures of this file come from runs `lane_resize_pass`
+and `top_eco5_pass`, whole sign-offs with `--record` of both levels built
+by `make final` on this machine from an empty `build/`: the lane and the
+top up to its third ECO pass from commit 1fbf89c, the fourth pass from
+commit 236ac20 and the fifth pass and finish stage from commit fcc64c9,
+each of whose flows differs from the one before only in the stages that
+it added or changed (`runs/top_crossing_pass.rst`,
+`runs/top_eco5_pass.rst`). The lane's 13 recorded figures equal those of
+run `lane_eco3_pass` to the last digit. Figures that these runs did not
+give name their own run. The RTL is that of commit 24f8acb throughout.
 
 - `rast_lane`: SIGNOFF PASS, 28 checks passed (run `lane_resize_pass`).
-- `rast_top`: SIGNOFF FAIL (run `top_crossing_pass`): electrical failed on
-  one pin, u_seg_store3/u_macro/addr0[0] at 0.7533 ns against the slew
-  limit of 0.75 ns at ss, 3.3 ps over; the other 29 checks passed (setup
-  +0.158 ns and hold +0.0997 ns at worst, DRC, LVS, IR and antenna). The
-  pin of run `top_eco4_pass` (u_dispatch/u_wind/wire2535/A, 0.859 ns) is
-  within the limit since the last ECO pass's repeaters round u_seg_store2.
+- `rast_top`: SIGNOFF FAIL (run `top_eco5_pass`), 29 checks passed.
+  Electrical failed on one item only: the pending row for the slew pin of
+  run `top_crossing_pass` had nothing left to cover, since every pin is
+  within its slew and load limits, and a row under which nothing fails
+  fails the run. The row was removed after the run. Setup +0.153 ns and
+  hold +0.0997 ns at worst; DRC, LVS, IR and antenna pass. A run with the
+  row removed has not been made yet.
 
 Table 1 gives the targets against the results. Each figure names its run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pixel clock | 90 MHz (11.111 ns) at ss_100C_1v60 | lane: setup +0.251 ns at ss, hold +0.022 ns at ff. Top: setup +0.158 ns and hold +0.0997 ns, the worst over its modes and corners; +0.161 ns and +0.0997 ns in run `top_eco4_pass`, -0.084 ns on 4 endpoints in func at ss in run `top_eco3_pass` | `lane_resize_pass`, `top_crossing_pass` |
-| Flat timing, both levels | as above | func setup +0.158 ns at ss, hold +0.022 ns at ff; shift and capture setup +3.691 ns at ss, hold +0.022 ns at ff (`scripts/flat_timing.sh`, PASS; -0.084 ns in run `top_eco3_pass`) | `top_crossing_pass` |
+| Pixel clock | 90 MHz (11.111 ns) at ss_100C_1v60 | lane: setup +0.251 ns at ss, hold +0.022 ns at ff. Top: setup +0.153 ns and hold +0.0997 ns, the worst over its modes and corners; +0.158 ns in run `top_crossing_pass`, -0.084 ns on 4 endpoints in func at ss in run `top_eco3_pass` | `lane_resize_pass`, `top_eco5_pass` |
+| Flat timing, both levels | as above | func setup +0.153 ns at ss, hold +0.022 ns at ff; shift and capture setup +3.691 ns at ss, hold +0.022 ns at ff (`scripts/flat_timing.sh`, PASS; -0.084 ns in run `top_eco3_pass`) | `top_eco5_pass` |
 | Throughput | at most 64.2 cycles a pair | 64.0 | bench `test=workload` in both runs |
-| Frame | 1.04 M cycles (11.5 ms at 90 MHz) | 1,038,864 cycles, 1920 x 720 at three pieces a tile | `runs/frame_run.rst`, repeated in the own checks of `top_crossing_pass` |
+| Frame | 1.04 M cycles (11.5 ms at 90 MHz) | 1,038,864 cycles, 1920 x 720 at three pieces a tile | `runs/frame_run.rst`, repeated in the own checks of `top_eco5_pass` |
 | Lane cells | 37,000 planned | 27,079 at synthesis, 31,115 placed with taps and tree | `lane_eco3_pass` |
-| Top cells | 28,000 planned | 29,077 at synthesis, 40,593 placed with the ECO, besides 13 macros and the taps | `top_eco3_pass` |
+| Top cells | 28,000 planned | 29,077 at synthesis, 42,004 placed with the ECO and the taps, besides 13 macros | `top_eco5_pass` |
 | Coverage | 90% of lines and branches | lane 100% and 99.3%, top 98.5% and 97.6% | `lane_eco3_pass`, `top_eco3_pass` |
 | Mutants | 85% caught, 70% in control logic | lane 28 of 30, top 27 of 30; 20 of 20 each | `lane_eco3_pass`, `top_eco3_pass`, `runs/mutants.rst` |
-| Clock insertion | PLL pin to every flop and SRAM at most 5.5 ns | latest sink 6.900 ns, earliest 5.903 ns at ss in func mode, flat with extracted parasitics (`scripts/flat_timing.sh --clock-tree`) | `top_crossing_pass` |
-| Lane insertion (R11) | 2.0 ns, 2.5 ns through a gate | 3.40 to 3.73 ns from the lane's pin on the routed lane alone; top to lane pin 2.72 to 2.85 ns (lanes 3.43 to 3.77 ns in place) against 3.0 ns | `lane_tree_pass`, `top_crossing_pass` |
-| Skew, clk_pix_out | 0.7 ns, 1.2 ns | skew 0.997 ns, clk_pix_out 1.112 ns | `top_crossing_pass` |
-| Port skew, clock pin slew | 0.3 ns (lane), 0.5 ns (top) at ss; 150 ps at tt | lane 0.093 ns and 107 ps; top 0.345 ns and 125.6 ps | `lane_eco3_pass`, `top_eco3_pass` |
-| Router, antenna, DRC, LVS | clean | clean at both levels | `lane_resize_pass`, `top_crossing_pass` |
-| Slew, load | 0.75 ns, the cells' and macros' limits | lane: clean. Top: one pin over at ss, 0.7533 ns (u_seg_store3/u_macro/addr0[0]); loads within their limits (0.859 ns on one pin in run `top_eco4_pass`, 37 pins up to 1.103 ns in run `top_eco3_pass`) | `lane_resize_pass`, `top_crossing_pass` |
-| IR drop | VDD and VSS 3% over both levels (top 2%, lane 1%), VDDA 2% | summed over both levels (`scripts/ir_sum.py`): VDD 0.076%, VSS 0.079%, VDDA 0.029% (top 0.067%, 0.071% and 0.029%; lane 0.009% and 0.008%) | `lane_resize_pass`, `top_crossing_pass` |
-| Scan | eight chains, lockup latch, shift simulation | eight chains through both levels, one lockup latch; random data shifted through all eight on the final netlists of both levels (`scripts/scan_shift.sh`) | `top_crossing_pass` |
-| Power | none given | lane 31.7 mW, top 307.2 mW with the four lanes, at tt on the workload | `lane_resize_pass`, `top_crossing_pass` |
+| Clock insertion | PLL pin to every flop and SRAM at most 5.5 ns | latest sink 6.900 ns, earliest 5.909 ns at ss in func mode, flat with extracted parasitics (`scripts/flat_timing.sh --clock-tree`) | `top_eco5_pass` |
+| Lane insertion (R11) | 2.0 ns, 2.5 ns through a gate | 3.40 to 3.73 ns from the lane's pin on the routed lane alone; top to lane pin 2.72 to 2.85 ns (lanes 3.43 to 3.77 ns in place) against 3.0 ns | `lane_tree_pass`, `top_eco5_pass` |
+| Skew, clk_pix_out | 0.7 ns, 1.2 ns | skew 0.991 ns, clk_pix_out 1.112 ns | `top_eco5_pass` |
+| Port skew, clock pin slew | 0.3 ns (lane), 0.5 ns (top) at ss; 150 ps at tt | lane 0.093 ns and 107 ps; top 0.357 ns and 140.3 ps | `lane_eco3_pass`, `top_eco5_pass` |
+| Router, antenna, DRC, LVS | clean | clean at both levels | `lane_resize_pass`, `top_eco5_pass` |
+| Slew, load | 0.75 ns, the cells' and macros' limits | within the limits at both levels (top: 0.7533 ns on one pin in run `top_crossing_pass`, 0.859 ns on one in run `top_eco4_pass`, 37 pins up to 1.103 ns in run `top_eco3_pass`) | `lane_resize_pass`, `top_eco5_pass` |
+| IR drop | VDD and VSS 3% over both levels (top 2%, lane 1%), VDDA 2% | summed over both levels (`scripts/ir_sum.py`): VDD 0.076%, VSS 0.079%, VDDA 0.029% (top 0.067%, 0.071% and 0.029%; lane 0.009% and 0.008%) | `lane_resize_pass`, `top_eco5_pass` |
+| Scan | eight chains, lockup latch, shift simulation | eight chains through both levels, one lockup latch; random data shifted through all eight on the final netlists of both levels (`scripts/scan_shift.sh`) | `top_eco5_pass` |
+| Power | none given | lane 31.7 mW, top 307.2 mW with the four lanes, at tt on the workload | `lane_resize_pass`, `top_eco5_pass` |
 
 ## Closed and open
 
@@ -81,29 +84,32 @@ Closed:
   lanes for nets with loads on both sides of the row, free met5
   tracks across the PLL's halo for its 22 pins, a tie cell beside each
   constant load, the pclk delay chain for the test modes, routing, antenna
-  repair, and at the top four ECO passes on the routed database (clock
+  repair, and at the top five ECO passes on the routed database (clock
   trims, leaf splits by location, buffers beside SRAM outputs within 10%
   of their load limit, repeaters round a macro for nets whose driver
   stands beyond it, repair to a setup margin, electrical repair after
-  timing repair, and in the last pass clock delay cells for registers
-  short on routed setup and driver sizing for nets left over a limit,
-  then incremental routing with restarts), each on the routed result of
-  the one before, whose last feeds the finish stage and GDS. On this
+  timing repair, and in the last two passes clock delay cells for
+  registers short on routed setup, driver sizing for nets left over a
+  limit and repeaters across a macro for those still over one, then
+  incremental routing with restarts), each on the routed result of the
+  one before, whose last feeds the finish stage and GDS. On this
   machine `make final` from an empty `build/` (commit 1fbf89c, `make -j2`)
   reached the end of the top's third ECO pass in 4 hours 12 minutes; the
   lane was finished with its views in 67 minutes, and the top's route
-  took 73 minutes and its ECO passes 37, 28 and 32, and 24 for the last
-  on commit 236ac20 (`runs/top_crossing_pass.rst`).
+  took 73 minutes and its ECO passes 37, 28 and 32, 24 for the fourth
+  on commit 236ac20 (`runs/top_crossing_pass.rst`) and 22 for the fifth
+  on commit fcc64c9 (`runs/top_eco5_pass.rst`).
 - The lane: SIGNOFF PASS (run `lane_resize_pass`).
-- The top's setup, hold, load, antenna, clock, DRC and LVS checks: they
-  pass in run `top_crossing_pass`.
+- The top's setup, hold, slew, load, antenna, clock, IR, DRC and LVS
+  checks: they pass in run `top_eco5_pass`, whose one failure is the
+  pending row left over from run `top_crossing_pass` (Status).
 - `make handoff`, which writes the hand-off views of both levels; its
   manifest `runs/handoff_manifest.txt` is that of runs `top_eco2_pass` and
   `lane_rebuild_pass` on commit a4476a2 and has not been made again.
 - The own checks of `make signoff` (`scripts/signoff.sh`), run with
   `OWN_ONLY=1` on the final databases and the runs `lane_resize_pass` and
-  `top_crossing_pass` (`build/signoff/own_crossing_pass`): both
-  floorplans, flat timing in every mode and corner (func setup +0.158 ns
+  `top_eco5_pass` (`build/signoff/own_eco5_pass`): both
+  floorplans, flat timing in every mode and corner (func setup +0.153 ns
   at ss, hold +0.022 ns at ff), the scan shift simulation, the four-state
   reset check, the PLL views check and the whole-frame run (1,038,864
   cycles) pass; the summed IR drop (VDD 0.076%, VSS
@@ -113,20 +119,14 @@ Closed:
 
 Open:
 
-- The top's sign-off (run `top_crossing_pass`): one pin over the slew
-  limit, u_seg_store3/u_macro/addr0[0] at 0.7533 ns against 0.75 ns at
-  ss, 3.3 ps over, in `signoff/pending`. Its net, net3596, runs from a
-  buf_16 wire buffer of placement's repair some 1,300 um along the channel
-  between the SRAM rows to 24 loads; it was within the limit in run
-  `top_eco4_pass`; the last ECO pass rerouted 33 nets beside it and
-  judges the nets that it leaves unchanged only by its input's
-  extraction.
+- A sign-off run of the top with the stale pending row removed, which
+  run `top_eco5_pass` asks for (Status).
 - The clock insertion budget (R11): three designed attempts (stock tree,
   planned lane tree, cloned lane gates) missed it; the best figures are in
   Table 1. The farthest lane pin is 5 mm of route from the PLL, and a lane
   tree in sky130hd needs about 1.9 ns or more (`runs/lane_gate_clones.rst`),
   against 5.5 ns in all. It stays open with the own check's figures. The
-  skew (0.997 ns, run `top_crossing_pass`) is led by a pin that the ECO
+  skew (0.991 ns, run `top_eco5_pass`) is led by a pin that the ECO
   moved to a leaf split buffer for clock pin slew, which adds about 0.2 ns.
 - Release 1.0: `signoff run --release` needs both levels with nothing
   open, so no release has been made (`doc/release.rst`).
@@ -147,11 +147,14 @@ Open:
 - The ECO's repair judges the nets that it changes by placement
   estimates, which the passes found 0.2 to 0.35 ns optimistic at ss on the
   repaired paths once routed (`runs/top_eco3_pass.rst`,
-  `runs/top_eco4_pass.rst`). The top needs four passes, the last with
+  `runs/top_eco4_pass.rst`). The top needs five passes, the last two with
   clock delay cells on the registers still short (useful skew), and each
-  reroute can leave a net over the slew limit, which the last pass meets
-  by sizing the net's driver on its own timing rather than by a further
-  routed check.
+  reroute can leave a net over the slew limit that the pass judged only
+  by its input's extraction, as the fourth did (`runs/top_eco5_pass.rst`);
+  nothing checks the last pass's routed result before sign-off.
+- `eco_last.tcl` repeats the legalisation block of `eco.tcl` for its own
+  repeaters. It was kept apart so that the earlier passes' inputs stayed
+  unchanged.
 - Nets with loads on both sides of the lane row get buf_8 repeaters along
   the channels between the lanes (`band_repeaters.tcl`) before global
   route and in each ECO pass. No repeater can stand on a lane, and only
@@ -246,7 +249,7 @@ Other targets:
 | `make pictures-final` | routed layout pictures of both levels |
 | `make placed-timing` | placed timing of both levels at ss |
 | `make top-clock-tree` | the clock budgets on the top's tree database with placement-estimated parasitics and the routed lanes |
-| `make lane-eco`, `make top-eco` ... `top-eco4` | the ECO on each level's routed database: one pass at the lane (`5_4_eco.odb`), four at the top, each later one on the routed result of the one before (`5_4_eco.odb` to `5_7_eco.odb`, which the top's finish stage reads) |
+| `make lane-eco`, `make top-eco` ... `top-eco5` | the ECO on each level's routed database: one pass at the lane (`5_4_eco.odb`), five at the top, each later one on the routed result of the one before (`5_4_eco.odb` to `5_8_eco.odb`, which the top's finish stage reads) |
 | `make handoff RUN=name` | hand-off views of both levels in `build/handoff/` and `runs/handoff_manifest.txt` |
 | `make frame-run` | a whole 1920 x 720 frame on the testbench, `FIGURE cycles_per_frame` |
 
