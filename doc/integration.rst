@@ -19,14 +19,15 @@ the access outcomes around resets are given in the Mistassini-RAST interface
 specification. Sizes, budgets and the floorplan are given in the
 Mistassini-RAST specification.
 
-The block is not signed off. Its status and open items are listed in the
-README and in section 10. Every table names the run of its figures. Most
-come from runs lane_eco3_pass and top_eco3_pass, the sign-off runs of the
-layouts of commit 9510dcc (``runs/``). Tables 4 and 14 and section 9 come
-from the hand-off run, in which ``scripts/handoff.sh`` wrote the views from
-the final databases of runs lane_rebuild_pass and top_eco2_pass (commit
-a4476a2) and listed them in ``runs/handoff_manifest.txt``; it has not been
-made again on the later layouts. Figures of older runs are named as such.
+The block is release 1.0, signed off at both levels by ``signoff run
+--release``; the own clock budgets of section 8.3 stay open. Its status and
+open items are listed in the README and in section 10. Every table names the run of its figures. Most
+come from runs lane_resize_pass and top_eco5_pass, the sign-off runs of
+the layouts built from commit fcc64c9 (``runs/``). Tables 4 and 14 and
+section 9 come from the hand-off run, in which ``scripts/handoff.sh`` wrote
+the views from the final databases of those runs at commit 994cd56 and
+listed them in ``runs/handoff_manifest.txt``. Figures of older runs are
+named as such.
 
 2 Supplies and IR drop
 ======================
@@ -60,13 +61,13 @@ asks. Table 2 gives the measured drops.
    ======  =========  =========  =========  =========  ================================
    Net     Limit      Top        Lane       Sum        Runs
    ======  =========  =========  =========  =========  ================================
-   VDD     3%         0.067%     0.009%     0.076%     top_eco3_pass, lane_eco3_pass
-   VSS     3%         0.071%     0.008%     0.079%     top_eco3_pass, lane_eco3_pass
-   VDDA    2%         0.029%     none       0.029%     top_eco3_pass
+   VDD     3%         0.067%     0.009%     0.076%     top_eco5_pass, lane_resize_pass
+   VSS     3%         0.071%     0.008%     0.079%     top_eco5_pass, lane_resize_pass
+   VDDA    2%         0.029%     none       0.029%     top_eco5_pass
    ======  =========  =========  =========  =========  ================================
 
 The block drew 307.2 mW at tt on the workload, the four lanes included
-(run top_eco3_pass).
+(run top_eco5_pass).
 
 3 Clocks
 ========
@@ -104,9 +105,9 @@ loses setup.
    Corner          Mean register      clk_pix_out    Latency of the outside
                    arrival (ns)       arrival (ns)   trees (ns)
    ==============  =================  =============  =========================
-   ss_100C_1v60    5.963              1.046          4.917
-   tt_025C_1v80    3.310              0.552          2.758
-   ff_n40C_1v95    2.187              0.363          1.824
+   ss_100C_1v60    5.990              1.058          4.932
+   tt_025C_1v80    3.324              0.557          2.767
+   ff_n40C_1v95    2.195              0.366          1.829
    ==============  =================  =============  =========================
 
 The arrivals are taken midway between early and late with the SDC's 5%
@@ -115,8 +116,8 @@ behind their timing views, are not counted. clk_pix_out is read at the
 output of its port buffer (output314). clk_pix_out has its own short
 branch from the clock mux beside the PLL, so it arrives well before the
 mean register arrival at every corner, and the outside trees take the
-latencies of Table 4. The flat clock-tree check of run top_eco3_pass, with
-late derates only, gave 1.101 ns for clk_pix_out at ss, within the
+latencies of Table 4. The flat clock-tree check of run top_eco5_pass, with
+late derates only, gave 1.112 ns for clk_pix_out at ss, within the
 specification's 1.2 ns.
 
 4 Port budgets
@@ -246,7 +247,7 @@ layout of runs top_eco3_pass and lane_eco3_pass.
    =====  =========  =====================  ==============  ==========  ======
 
 Random data was shifted through all eight chains of the final netlists of
-both levels (scripts/scan_shift.sh, run top_eco3_pass).
+both levels (scripts/scan_shift.sh, run top_eco5_pass).
 
 8 Lane budgets
 ==============
@@ -335,14 +336,14 @@ measured on the layouts of this release candidate.
    ==============================  ===================  ==========================  ===============
    Budget                          Share                Measured                    Run
    ==============================  ===================  ==========================  ===============
-   Top, PLL pin to lane clock pin  3.0 ns               2.64 to 2.85 ns routed,     top_eco3_pass
+   Top, PLL pin to lane clock pin  3.0 ns               2.72 to 2.85 ns routed,     top_eco5_pass
                                                         flat at ss
    Lane, clk_pix pin to flop       2.0 ns, 2.5 ns       3.40 to 3.73 ns on its own  lane_tree_pass
                                    through a clock      with its slow SPEF
                                    gate
-   Insertion, PLL pin to every     5.0 to 5.5 ns        5.90 to 6.81 ns routed,     top_eco3_pass
+   Insertion, PLL pin to every     5.0 to 5.5 ns        5.91 to 6.90 ns routed,     top_eco5_pass
    flop and SRAM                                        flat at ss
-   Skew, whole tree                0.7 ns               0.91 ns routed, flat at ss  top_eco3_pass
+   Skew, whole tree                0.7 ns               0.99 ns routed, flat at ss  top_eco5_pass
    Skew, lane's own tree           not split from the   0.31 ns                     lane_tree_pass
                                    0.7 ns
    Lane port registers             0.3 ns from the      0.093 ns                    lane_tree_pass
@@ -362,21 +363,21 @@ the late derate.
 
 Table 12 gives the rest of the lane's budgets. The specification sets no
 power limit for a lane. The summed drop of Table 2 adds the lane's own drop
-of run lane_eco3_pass to the top's, so a lane that draws more must be judged
+of run lane_resize_pass to the top's, so a lane that draws more must be judged
 again in that sum.
 
 .. table:: Table 12 Lane IR drop, power and timing
 
-   ==========================  =================  ===========================  ==============
+   ==========================  =================  ===========================  ================
    Budget                      Share              Measured                     Run
-   ==========================  =================  ===========================  ==============
-   Static IR drop, VDD         1.0% of 1.8 V      0.009%                       lane_eco3_pass
-   Static IR drop, VSS         1.0%               0.008%                       lane_eco3_pass
-   Power at tt, workload       none given         31.7 mW                      lane_eco3_pass
-   Setup at ss_100C_1v60       at least 0         +0.251 ns                    lane_eco3_pass
-   Hold at ff_n40C_1v95        at least 0         +0.022 ns                    lane_eco3_pass
-   Cells                       at most 37,000     31,115 placed                lane_eco3_pass
-   ==========================  =================  ===========================  ==============
+   ==========================  =================  ===========================  ================
+   Static IR drop, VDD         1.0% of 1.8 V      0.009%                       lane_resize_pass
+   Static IR drop, VSS         1.0%               0.008%                       lane_resize_pass
+   Power at tt, workload       none given         31.7 mW                      lane_resize_pass
+   Setup at ss_100C_1v60       at least 0         +0.251 ns                    lane_resize_pass
+   Hold at ff_n40C_1v95        at least 0         +0.022 ns                    lane_resize_pass
+   Cells                       at most 37,000     31,115 placed                lane_resize_pass
+   ==========================  =================  ===========================  ================
 
 9 Hand-off views
 ================
@@ -448,20 +449,20 @@ sign-off times the block. Table 14 gives the result of the hand-off run.
    Ports           Check  Corner        Liberty  Flat, no     Largest         Flat with
                                         (ns)     derate (ns)  difference      derates (ns)
    ==============  =====  ============  =======  ===========  ==============  ===========
-   apb_paddr       setup  ss_100C_1v60  -1.964   -1.964       0.000           -1.306
-   apb_pwdata      setup  ss_100C_1v60  -2.610   -2.610       0.000           -1.978
-   apb_psel        setup  ss_100C_1v60  -3.357   -3.357       0.000           -2.768
-   apb_pwrite      setup  ss_100C_1v60  -3.559   -3.559       0.000           -2.976
-   apb_pstrb       setup  ss_100C_1v60  -4.801   -4.801       0.000           -4.279
-   apb_paddr       hold   ff_n40C_1v95  2.496    2.496        0.000           2.668
-   apb_pwdata      hold   ff_n40C_1v95  2.407    2.407        0.000           2.581
-   apb_psel        hold   ff_n40C_1v95  2.268    2.268        0.000           2.452
-   apb_pwrite      hold   ff_n40C_1v95  2.305    2.305        0.000           2.484
-   apb_pstrb       hold   ff_n40C_1v95  2.480    2.480        0.000           2.653
-   apb_prdata      clock  ss_100C_1v60  9.450    9.368        -0.099          9.837
-   apb_pready      clock  ss_100C_1v60  9.356    9.284        +0.071          9.748
-   apb_pslverr     clock  ss_100C_1v60  9.275    9.200        +0.075          9.660
-   irq             clock  ss_100C_1v60  9.250    9.220        +0.029          9.681
+   apb_paddr       setup  ss_100C_1v60  -0.042   -0.042       0.000           0.715
+   apb_pwdata      setup  ss_100C_1v60  -2.297   -2.297       0.000           -1.644
+   apb_psel        setup  ss_100C_1v60  -3.140   -3.140       0.000           -2.542
+   apb_pwrite      setup  ss_100C_1v60  -3.220   -3.220       0.000           -2.623
+   apb_pstrb       setup  ss_100C_1v60  -2.190   -2.190       0.000           -1.531
+   apb_paddr       hold   ff_n40C_1v95  2.376    2.376        0.000           2.552
+   apb_pwdata      hold   ff_n40C_1v95  2.378    2.378        0.000           2.552
+   apb_psel        hold   ff_n40C_1v95  2.224    2.224        0.000           2.408
+   apb_pwrite      hold   ff_n40C_1v95  2.296    2.296        0.000           2.472
+   apb_pstrb       hold   ff_n40C_1v95  2.080    2.080        0.000           2.271
+   apb_prdata      clock  ss_100C_1v60  9.331    9.312        -0.113          9.777
+   apb_pready      clock  ss_100C_1v60  9.329    9.245        +0.084          9.707
+   apb_pslverr     clock  ss_100C_1v60  9.206    9.120        +0.086          9.576
+   irq             clock  ss_100C_1v60  9.277    9.262        +0.015          9.725
    ==============  =====  ============  =======  ===========  ==============  ===========
 
 A setup or hold value is the margin that the outside must leave at the
@@ -469,12 +470,12 @@ input, counted from the pclk edge at the port, and a clock value is the
 delay from that edge to the output. Each row gives the worst bit of its
 bus, and the largest difference is that of any one bit. Without derates
 every input arc equals flat timing. The output arcs, read at the SDC's
-10 fF, lie within 0.099 ns of it: up to 0.075 ns above it on the safe side
-for apb_pready, apb_pslverr and irq, and 0.099 ns below it on one bit of
+10 fF, lie within 0.113 ns of it: up to 0.086 ns above it on the safe side
+for apb_pready, apb_pslverr and irq, and 0.113 ns below it on one bit of
 apb_prdata, on the unsafe side, for a cause that was not traced. The 5%
-derates add up to 0.66 ns to a setup margin, 0.18 ns to a hold margin and
-0.43 ns to an output delay, mostly on the pclk tree, whose test-mode delay
-buffers put the pclk registers 7.85 ns after the port at ss on average. An integrator that times the view must therefore add
+derates add up to 0.76 ns to a setup margin, 0.19 ns to a hold margin and
+0.47 ns to an output delay, mostly on the pclk tree, whose test-mode delay
+buffers put the pclk registers 7.835 ns after the port at ss on average. An integrator that times the view must therefore add
 its own on-chip variation on the block's arcs. The view's setup arcs of
 presetn and rst_pix_n, and its pclk arcs of scan_en, scan_in[1] and
 test_mode, have no path in functional mode, where the SDC bounds the resets
@@ -486,8 +487,8 @@ The test_clk arcs were not compared either.
 
 The top's GDS is the flow's merged stream, which holds the lanes' and the
 SRAMs' layout (ADDITIONAL_GDS). The hand-off run checked with KLayout that
-the rast_lane cell inside it is placed four times and has the same 282,451
-shapes of its own on 9 layers, 410,726 instances and 920.0 x 924.8 um extent
+the rast_lane cell inside it is placed four times and has the same 280,135
+shapes of its own on 9 layers, 408,352 instances and 920.0 x 924.8 um extent
 as the lane's own GDS, and that the SRAM cell is placed eight times with its
 layout. The PLL cell ``disp_pll`` is empty, because the analog team's
 layout is not part of this flow, so the integrator must merge the PLL's GDS
@@ -506,5 +507,3 @@ Their figures, causes and runs are in the README and in
   (+0.153 ns) and hold (+0.0997 ns) pass in every mode and corner there,
   and flat timing across both levels passes (func setup +0.153 ns at ss,
   hold +0.022 ns at ff).
-- The views of section 9 and Tables 4 and 14 are those of the layout of
-  run top_eco2_pass; they will be written again from the released layout.

@@ -44,3 +44,5 @@ top_eco4_pass,rast_top,6_final,0.16,0.00,0.10,0,0,n/a,n/a,520838
 top_crossing_pass,rast_top,6_final,0.16,0.00,0.10,0,0,n/a,n/a,520868
 lane_resize_pass,rast_lane,6_final,0.25,0.00,0.02,n/a,0,31115,57.9,466831
 top_eco5_pass,rast_top,6_final,0.15,0.00,0.10,0,0,n/a,n/a,521030
+release_lane,rast_lane,6_final,0.25,0.00,0.02,n/a,0,n/a,n/a,466831
+release_top,rast_top,6_final,0.15,0.00,0.10,0,0,n/a,n/a,521030

@@ -76,6 +76,8 @@ fi
 
 step ir_sum "$PYTHON" scripts/ir_sum.py "$LANE_RUN/report.json" "$TOP_RUN/report.json"
 step flat_timing bash scripts/flat_timing.sh "$LANE_RUN" "$TOP_RUN" "$OUT/flat_timing"
+step flat_timing_excerpt "$PYTHON" scripts/flat_timing_excerpt.py "$OUT/flat_timing" \
+  --out "$OUT/flat_timing_excerpt.txt"
 step clock_tree bash scripts/flat_timing.sh --clock-tree "$LANE_RUN" "$TOP_RUN" "$OUT/clock_tree"
 step scan_shift bash scripts/scan_shift.sh "$LANE_RUN/layout/final.v" "$TOP_RUN/layout/final.v"
 
