@@ -442,15 +442,30 @@ proc ::lane_tree_means {arrivals level} {
   }]
 }
 
-# Early feeds and leaf drivers are made smaller, and late ones larger, a
-# size at a time towards the latest feed's mean. Branches keep clkbuf_16
-# and drive at most ten gates: made smaller, with fourteen, they left 489
-# gate clock pins a lane over 150 ps at tt (run top_tree_gate). Sizing keeps the
-# depth at five cells, where a delay cell would add a sixth. A leaf driver
-# is not made smaller past 0.18 ns of slew at its registers' clock pins
-# at ss on placement estimates. At 0.21 ns, two pins of gates made smaller
-# reached 159 ps at tt on the routed lane (run lane_tree_stage), against
-# the limit of 150 ps. A cell that overshoots is taken back a size and left
+# The worst slew at ss over the input pins that a tree cell drives
+proc ::lane_tree_load_slew {name} {
+  set worst 0.0
+  set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Early feeds, middle buffers, branches and leaf drivers are made
+# smaller, and late ones larger, a size at a time towards the latest
+# feed's mean, from the feeds down. Branches drive at most ten gates and
+# start at clkbuf_16: all made smaller, with fourteen gates each, they
+# left 489 gate clock pins a lane over 150 ps at tt (run top_tree_gate);
+# sized only at the leaves and feeds, the lane's routed spread was
+# 0.456 ns (run lane_branch_pass), from early branches whose gates were
+# already the smallest. Sizing keeps the depth at five cells, where a
+# delay cell would add a sixth. No branch or leaf driver is made smaller
+# past 0.18 ns of slew at the clock pins that it drives, at ss on
+# placement estimates: at 0.21 ns, two pins of gates made smaller reached
+# 159 ps at tt on the routed lane (run lane_tree_stage), against the
+# limit of 150 ps. Feeds and middle buffers, which drive buffer inputs,
+# stop at 0.30 ns. A cell that overshoots is taken back a size and left
 # there.
 proc ::lane_tree_balance {} {
   set buffers {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
@@ -459,9 +474,13 @@ proc ::lane_tree_balance {} {
   set gates   {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
   set levels [list \
     5 [concat [lrange $buffers 0 4] sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2] \
+    4 [lrange $buffers 0 2] \
+    3 [lrange $buffers 0 2] \
     2 [concat $buffers $gates]]
   set tolerance  0.03
-  set slew_limit 0.18
+  # Feeds and middle buffers drive buffer inputs, branches and leaf
+  # drivers drive clock pins
+  set slew_limits {5 0.30 4 0.30 3 0.18 2 0.18}
   set passes     6
   set block [ord::get_db_block]
   set db    [ord::get_db]
@@ -478,6 +497,9 @@ proc ::lane_tree_balance {} {
       set changed 0
       dict for {name entry} $means {
         lassign $entry mean slew
+        if {$level > 2} {
+          set slew [::lane_tree_load_slew $name]
+        }
         set inst [$block findInst $name]
         set master [[$inst getMaster] getName]
         set step [lsearch -exact $ladder $master]
@@ -485,7 +507,7 @@ proc ::lane_tree_balance {} {
         if {[dict exists $frozen $name] || $step < 0} {
           continue
         }
-        if {$slew > $slew_limit || $mean > $target + $tolerance} {
+        if {$slew > [dict get $slew_limits $level] || $mean > $target + $tolerance} {
           set larger [lindex $ladder [expr {$step - 1}]]
           if {$step > 0 && $larger in $family} {
             $inst swapMaster [$db findMaster $larger]
