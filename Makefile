@@ -100,7 +100,7 @@ LANE_ROUTE_CONFIG = $(FLOW_DIR)/rast_lane/route.mk
 
 lane-cts: lane-place
 	$(STAGE) $(STAMPS)/lane-cts --inputs $(STAMPS)/lane-place $(LANE_ROUTE_CONFIG) \
-	  $(HOOKS)/lane_clock_tree.tcl $(HOOKS)/cts_repair.tcl \
+	  $(HOOKS)/lane_clock_tree.tcl $(HOOKS)/clock_tree_procs.tcl $(HOOKS)/cts_repair.tcl \
 	  --results $(LANE_RESULTS)/4_cts.odb \
 	  --run '$(LANE_ROUTE_ORFS) do-cts'
 

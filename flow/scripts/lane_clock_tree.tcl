@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join [file dirname [info script]] tie_padding.tcl]
+source [file join [file dirname [info script]] clock_tree_procs.tcl]
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
@@ -34,81 +35,6 @@ set smallest_cluster 4
 set branch_fanout  10
 set middle_fanout  8
 
-proc ::lane_tree_dbu {value} {
-  return [expr {int(round($value * [[ord::get_db_block] getDbUnitsPerMicron]))}]
-}
-
-proc ::lane_tree_centre {iterm} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set box [[$iterm getInst] getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-               [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-# Cells go in near their point, and detailed placement legalises them
-proc ::lane_tree_cell {master name x y} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master]
-  set inst [odb::dbInst_create $block $master $name]
-  set width  [expr {[$master getWidth] / 2}]
-  set height [expr {[$master getHeight] / 2}]
-  $inst setLocation [expr {[::lane_tree_dbu $x] - $width}] [expr {[::lane_tree_dbu $y] - $height}]
-  $inst setPlacementStatus PLACED
-  return $inst
-}
-
-proc ::lane_tree_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  $net setSigType CLOCK
-  return $net
-}
-
-# Members {item x y} in count groups of nearly equal size, each cut across
-# its wider spread
-proc ::lane_tree_bisect {members count} {
-  if {$count <= 1 || [llength $members] <= 1} {
-    return [list $members]
-  }
-  set xs [lmap member $members { lindex $member 1 }]
-  set ys [lmap member $members { lindex $member 2 }]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$wide >= $tall ? 1 : 2}] $members]
-  set first [expr {$count / 2}]
-  set cut [expr {int(round([llength $members] * double($first) / $count))}]
-  return [concat [::lane_tree_bisect [lrange $sorted 0 [expr {$cut - 1}]] $first] \
-                 [::lane_tree_bisect [lrange $sorted $cut end] [expr {$count - $first}]]]
-}
-
-proc ::lane_tree_span {members} {
-  set xs [lmap member $members { lindex $member 1 }]
-  set ys [lmap member $members { lindex $member 2 }]
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
-              + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
-proc ::lane_tree_compact {members span} {
-  if {[llength $members] <= 1 || [::lane_tree_span $members] <= $span} {
-    return [list $members]
-  }
-  set found {}
-  foreach half [::lane_tree_bisect $members 2] {
-    lappend found {*}[::lane_tree_compact $half $span]
-  }
-  return $found
-}
-
-proc ::lane_tree_mean {members} {
-  set x 0.0
-  set y 0.0
-  foreach member $members {
-    set x [expr {$x + [lindex $member 1]}]
-    set y [expr {$y + [lindex $member 2]}]
-  }
-  set count [llength $members]
-  return [list [expr {$x / $count}] [expr {$y / $count}]]
-}
-
 # ------------------------------------------------------------------------------
 # Sinks
 # ------------------------------------------------------------------------------
@@ -121,7 +47,7 @@ foreach iterm [$clock_net getITerms] {
   if {[string match *__sdlclkp_* [[$inst getMaster] getName]]} {
     lappend gates $inst
   } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
-    lappend free [list $iterm {*}[::lane_tree_centre $iterm]]
+    lappend free [list $iterm {*}[::ctree_centre $iterm]]
   } else {
     utl::error FLW 950 "clk_pix reaches [$inst getName]/[[$iterm getMTerm] getName], neither a register nor a clock gate"
   }
@@ -137,7 +63,7 @@ foreach gate $gates {
     if {[[$iterm getMTerm] getSigType] ne "CLOCK"} {
       utl::error FLW 951 "[$gate getName] drives [[$iterm getInst] getName], which is no register"
     }
-    lappend members [list $iterm {*}[::lane_tree_centre $iterm]]
+    lappend members [list $iterm {*}[::ctree_centre $iterm]]
   }
   dict set gated [$gate getName] $members
 }
@@ -180,50 +106,9 @@ dict for {name members} $gated {
 }
 foreach {name members} $groups {
   set size [expr {$name eq "free" ? $leaf_size : $gate_size}]
-  set count [expr {([llength $members] + $size - 1) / $size}]
-  set clusters {}
-  foreach share [::lane_tree_bisect $members $count] {
-    lappend clusters {*}[::lane_tree_compact $share $cluster_span]
-  }
-
-  # A cluster of fewer than smallest_cluster registers joins the nearest
-  # other cluster of its group that stays within the size and span limits
-  set small {}
-  set kept {}
+  set clusters [::ctree_clusters $members $size $cluster_span $smallest_cluster]
   foreach cluster $clusters {
-    if {[llength $cluster] < $smallest_cluster} {
-      lappend small $cluster
-    } else {
-      lappend kept $cluster
-    }
-  }
-  foreach cluster $small {
-    lassign [::lane_tree_mean $cluster] x y
-    set nearest -1
-    set best ""
-    set index 0
-    foreach other $kept {
-      set joined [concat $other $cluster]
-      if {[llength $joined] <= $size + 1 && [::lane_tree_span $joined] <= $cluster_span} {
-        lassign [::lane_tree_mean $other] other_x other_y
-        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-        if {$best eq "" || $distance < $best} {
-          set best $distance
-          set nearest $index
-        }
-      }
-      incr index
-    }
-    if {$nearest < 0} {
-      lappend kept $cluster
-    } else {
-      lset kept $nearest [concat [lindex $kept $nearest] $cluster]
-    }
-  }
-  set clusters $kept
-
-  foreach cluster $clusters {
-    set square [::lane_tree_square {*}[::lane_tree_mean $cluster]]
+    set square [::lane_tree_square {*}[::ctree_mean $cluster]]
     lappend leaves [list $square [expr {$name eq "free" ? "leaf" : "gate"}] $name $cluster]
   }
 }
@@ -236,8 +121,8 @@ set pin_box [[lindex [[$block findBTerm clk_pix] getBPins] 0] getBBox]
 set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
 set root_x  [expr {$core_x0 + $core_w - 6.0}]
 
-set root_net [::lane_tree_net clk_pix_root]
-set root [::lane_tree_cell $root_cell clk_pix_root $root_x $pin_y]
+set root_net [::ctree_net clk_pix_root]
+set root [::ctree_cell $root_cell clk_pix_root $root_x $pin_y]
 [$root findITerm A] connect $clock_net
 [$root findITerm X] connect $root_net
 
@@ -255,9 +140,9 @@ proc ::lane_tree_drivers {cell prefix input members fanout} {
   set count [expr {([llength $members] + $fanout - 1) / $fanout}]
   set index 0
   set found {}
-  foreach share [::lane_tree_bisect $members $count] {
-    set net [::lane_tree_net ${prefix}_$index]
-    set driver [::lane_tree_cell $cell ${prefix}_$index {*}[::lane_tree_mean $share]]
+  foreach share [::ctree_bisect $members $count] {
+    set net [::ctree_net ${prefix}_$index]
+    set driver [::ctree_cell $cell ${prefix}_$index {*}[::ctree_mean $share]]
     [$driver findITerm A] connect $input
     [$driver findITerm X] connect $net
     foreach member $share {
@@ -276,8 +161,8 @@ foreach leaf $leaves {
 set feed_index 0
 foreach column {0 1} {
   foreach row {0 1 2 3} {
-    set feed_net [::lane_tree_net clk_pix_f${column}${row}]
-    set feed [::lane_tree_cell $feed_cell clk_pix_f${column}${row} [expr {$core_x0 + $core_w / 2.0}] \
+    set feed_net [::ctree_net clk_pix_f${column}${row}]
+    set feed [::ctree_cell $feed_cell clk_pix_f${column}${row} [expr {$core_x0 + $core_w / 2.0}] \
                 [expr {$core_y0 + $core_h / 2.0 + 3 * ($feed_index - 3.5)}]]
     [$feed findITerm A] connect $root_net
     [$feed findITerm X] connect $feed_net
@@ -290,12 +175,12 @@ foreach column {0 1} {
       }
       set placed {}
       foreach leaf [dict get $by_square $square] {
-        lappend placed [list $leaf {*}[::lane_tree_mean [lindex $leaf 3]]]
+        lappend placed [list $leaf {*}[::ctree_mean [lindex $leaf 3]]]
       }
       set count [expr {([llength $placed] + $branch_fanout - 1) / $branch_fanout}]
       set branches {}
-      foreach share [::lane_tree_bisect $placed $count] {
-        lappend branches [list $share {*}[::lane_tree_mean $share]]
+      foreach share [::ctree_bisect $placed $count] {
+        lappend branches [list $share {*}[::ctree_mean $share]]
       }
       set index 0
       foreach entry [::lane_tree_drivers $middle_cell clk_pix_m${square_column}${row} $feed_net \
@@ -323,11 +208,11 @@ set used {}
 foreach entry $branch_nets {
   lassign $entry branch_net leaf
   lassign $leaf square kind source members
-  lassign [::lane_tree_mean $members] x y
+  lassign [::ctree_mean $members] x y
   if {$kind eq "leaf"} {
     set name clk_pix_leaf_$leaf_index
-    set driver [::lane_tree_cell $leaf_cell $name $x $y]
-    set leaf_net [::lane_tree_net $name]
+    set driver [::ctree_cell $leaf_cell $name $x $y]
+    set leaf_net [::ctree_net $name]
     [$driver findITerm A] connect $branch_net
     [$driver findITerm X] connect $leaf_net
     incr leaf_index
@@ -337,13 +222,13 @@ foreach entry $branch_nets {
     set leaf_net [[$driver findITerm GCLK] getNet]
     [$driver findITerm CLK] disconnect
     [$driver findITerm CLK] connect $branch_net
-    $driver setLocation [expr {[::lane_tree_dbu $x] - [[$driver getMaster] getWidth] / 2}] \
-                        [expr {[::lane_tree_dbu $y] - [[$driver getMaster] getHeight] / 2}]
+    $driver setLocation [expr {[::ctree_dbu $x] - [[$driver getMaster] getWidth] / 2}] \
+                        [expr {[::ctree_dbu $y] - [[$driver getMaster] getHeight] / 2}]
   } else {
     set original [$block findInst $source]
     set name clk_gate_clone_$clones
-    set driver [::lane_tree_cell $gate_cell $name $x $y]
-    set leaf_net [::lane_tree_net $name]
+    set driver [::ctree_cell $gate_cell $name $x $y]
+    set leaf_net [::ctree_net $name]
     foreach pin {GATE SCE} {
       [$driver findITerm $pin] connect [[$original findITerm $pin] getNet]
     }
