@@ -200,7 +200,7 @@ TOP_ROUTE_ORFS   = $(ORFS) DESIGN_CONFIG=$(TOP_ROUTE_CONFIG)
 
 top-cts: top-place lane-views
 	$(STAGE) $(STAMPS)/top-cts --inputs $(STAMPS)/top-place $(STAMPS)/lane-views $(TOP_ROUTE_CONFIG) \
-	  $(HOOKS)/cts_repair.tcl $(HOOKS)/top_clock_trunk.tcl $(HOOKS)/top_reset_trunk.tcl $(HOOKS)/trunk_geometry.tcl \
+	  $(HOOKS)/cts_repair.tcl $(HOOKS)/top_clock_trunk.tcl $(HOOKS)/top_reset_trunk.tcl $(HOOKS)/trunk_geometry.tcl $(HOOKS)/clock_tree_procs.tcl \
 	  $(HOOKS)/top_clock_balance.tcl $(HOOKS)/tie_padding.tcl \
 	  --results $(TOP_RESULTS)/4_cts.odb \
 	  --run '$(TOP_ROUTE_ORFS) do-cts'

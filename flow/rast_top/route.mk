@@ -26,9 +26,9 @@ MACRO_FAST_LIBS    = $(SRAM_LIB) $(PLL_FAST_LIB) $(LANE_VIEW_FAST_LIB)
 # ------------------------------------------------------------------------------
 
 # top_clock_trunk.tcl places and fixes the clk_pix trunk, its feeds and taps,
-# and hands the tree builder only the register taps' nets, pclk behind its
-# mux and the gated clocks. clkbuf_16 drives the roots of those trees and
-# clkbuf_4 to clkbuf_16 build them.
+# puts the leaf buffers and cloned clock gates beside their registers, and
+# hands the tree builder only pclk behind its mux. clkbuf_16 drives the
+# root of that tree and clkbuf_4 to clkbuf_16 build it.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay \
                   -root_buf sky130_fd_sc_hd__clkbuf_16 \
                   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
@@ -38,10 +38,11 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_clock_balance.tcl
 # top_clock_balance.tcl adds the lanes' own tree to each lane pin's arrival
 # and brings every group to the latest, then lifts the whole tree with a
 # root delay to a mean late arrival of TOP_CLOCK_TARGET at ss, the middle
-# of the window of 4.8 to 5.5 ns. From the routed lane's pin with its slow
-# SPEF, the lane's 9,033 flops are clocked 2.001 to 2.369 ns later with the
-# late derate, 2.234 ns on average (run lane_cluster_pass).
-export TOP_LANE_INSERTION = 2.23
+# of the window of 4.8 to 5.5 ns. Groups are aligned by the middle of their
+# sinks' arrivals. From the routed lane's pin with its slow SPEF, the
+# lane's 9,033 flops are clocked 1.987 to 2.370 ns later with the late
+# derate, 2.178 ns in the middle (run lane_tree_balance).
+export TOP_LANE_INSERTION = 2.18
 export TOP_CLOCK_TARGET   = 5.15
 
 # ------------------------------------------------------------------------------

@@ -14,24 +14,31 @@ set dbu   [$block getDbUnitsPerMicron]
 # Delay cells
 # ------------------------------------------------------------------------------
 
-# Delay of each cell with a light load at ss and at ff (ns)
+# Delay of each cell at ss and at ff with 0.45 ns of slew at its input and
+# a buf_16 input as its load (ns, from the Liberty tables). Listed for a
+# light load, clkbuf_1 at 0.14 ns added 0.38 ns ahead of a tap (trial on
+# the placement of run top_gate_branch), and it is no longer used.
 set ::balance_cells {
-  sky130_fd_sc_hd__clkdlybuf4s50_2 {0.93 0.33}
-  sky130_fd_sc_hd__clkdlybuf4s25_2 {0.54 0.18}
-  sky130_fd_sc_hd__clkdlybuf4s18_2 {0.37 0.15}
-  sky130_fd_sc_hd__clkbuf_2        {0.20 0.075}
-  sky130_fd_sc_hd__clkbuf_1        {0.14 0.05}
+  sky130_fd_sc_hd__clkdlybuf4s50_2 {1.14 0.42}
+  sky130_fd_sc_hd__clkdlybuf4s25_2 {0.72 0.24}
+  sky130_fd_sc_hd__clkdlybuf4s18_2 {0.56 0.20}
+  sky130_fd_sc_hd__clkbuf_2        {0.43 0.15}
 }
 
-# In place a cell can be up to 15% slower than listed, so a group is filled
-# from below and the rest is left to the next round
+# The cell that comes nearest what is missing, where it brings the group
+# more than 0.03 ns nearer. Between the taps, buf_16 (0.31 ns at ss) fills
+# the smallest gaps as well.
 proc ::balance_pick {missing} {
-  foreach {cell delays} $::balance_cells {
-    if { 1.15 * [lindex $delays 0] <= $missing } {
-      return $cell
+  set best ""
+  set best_off [expr {$missing - 0.03}]
+  foreach {cell delays} [concat $::balance_cells {sky130_fd_sc_hd__buf_16 {0.31 0.07}}] {
+    set off [expr {abs($missing - [lindex $delays 0])}]
+    if { $off < $best_off } {
+      set best $cell
+      set best_off $off
     }
   }
-  return ""
+  return $best
 }
 
 # Delay cells go between an entry pin and its driver, beside the pin
@@ -150,7 +157,59 @@ proc ::balance_ranges {groups lane_insertion} {
 # ------------------------------------------------------------------------------
 
 # Every group's middle, each lane's flops included, is brought to the latest
-# group's middle, as it stands before any delay is added
+# group's middle, as it stands before any delay is added: delay cells
+# while at least the smallest is missing, then in finer steps by making
+# the group's driver smaller (the tap, or the arm of a lane), a size at a
+# time, while the slew that it gives stays within its guard at ss: 0.18 ns
+# where it drives clock pins of gates or macros, as in the lane's tree,
+# 0.30 ns where it drives only buffers. A group that overshoots takes its
+# driver a size back. Delay cells are picked within what is missing, so
+# that they do not overshoot on their own. The smallest delay
+# cell adds about 0.4 ns at ss, which alone left groups up to 0.38 ns late
+# or early (trial on the placement of run top_gate_branch).
+set ::balance_ladder {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
+                      sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+set tolerance 0.03
+
+# The cell that each group sizes, and its slew guard
+set drivers {}
+foreach group $groups {
+  lassign $group name entry
+  set cell [get_cells -quiet $name]
+  if { $cell eq "" } {
+    set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $entry] -filter "direction == output"]]
+  }
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set guard 0.30
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set db [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { [[$db getMaster] isBlock] || [[$db getMaster] isSequential] || [string match *__sdlclkp_* [[$db getMaster] getName]] } {
+      set guard 0.18
+    }
+  }
+  dict set drivers $name [list [sta::sta_to_db_inst $cell] $guard]
+}
+
+proc ::balance_slew {inst} {
+  set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc ::balance_size {inst step} {
+  set master [[$inst getMaster] getName]
+  set index [lsearch -exact $::balance_ladder $master]
+  set next [lindex $::balance_ladder [expr {$index + $step}]]
+  if { $index < 0 || $next eq "" || $index + $step < 0 } {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster $next]
+  return 1
+}
+
 set ranges [::balance_ranges $groups $lane_insertion]
 set target -1e9
 dict for {name range} $ranges {
@@ -159,26 +218,56 @@ dict for {name range} $ranges {
 }
 set before $ranges
 set cells  {}
+set sized  {}
+set frozen {}
 set added  0
-for {set round 0} {$round < 5} {incr round} {
-  set inserted 0
-  foreach group $groups {
-    lassign $group name entry
-    lassign [dict get $ranges $name] low high
-    set missing [expr {$target - ($low + $high) / 2.0}]
-    while { [set cell [::balance_pick $missing]] != "" } {
-      ::balance_insert $entry $cell clk_pix_delay_$added
-      set missing [expr {$missing - [lindex [dict get $::balance_cells $cell] 0]}]
-      dict incr cells $name
-      incr added
-      incr inserted
+# Delay cells, then sizes, three times over: a group that its smallest
+# driver left short takes another cell. insert_buffer stops with EST-0104
+# once a cell has been resized since the last estimate.
+for {set pass 0} {$pass < 3} {incr pass} {
+  for {set round 0} {$round < 6} {incr round} {
+    set inserted 0
+    foreach group $groups {
+      lassign $group name entry
+      lassign [dict get $ranges $name] low high
+      set cell [::balance_pick [expr {$target - ($low + $high) / 2.0}]]
+      if { $cell ne "" } {
+        ::balance_insert $entry $cell clk_pix_delay_$added
+        dict lappend cells $name clk_pix_delay_$added
+        incr added
+        incr inserted
+      }
     }
+    if { $inserted == 0 } {
+      break
+    }
+    estimate_parasitics -placement
+    set ranges [::balance_ranges $groups $lane_insertion]
   }
-  if { $inserted == 0 } {
-    break
+  for {set round 0} {$round < 8} {incr round} {
+    set changed 0
+    foreach group $groups {
+      lassign $group name entry
+      lassign [dict get $ranges $name] low high
+      lassign [dict get $drivers $name] driver guard
+      set missing [expr {$target - ($low + $high) / 2.0}]
+      set smaller [expr {[dict exists $sized $name] ? [dict get $sized $name] : 0}]
+      if { ($smaller > 0 && [::balance_slew $driver] > $guard) || ($smaller > 0 && $missing < -$tolerance) } {
+        ::balance_size $driver -1
+        dict incr sized $name -1
+        dict set frozen $name 1
+        incr changed
+      } elseif { $missing > $tolerance && ![dict exists $frozen $name] && [::balance_size $driver 1] } {
+        dict incr sized $name
+        incr changed
+      }
+    }
+    if { $changed == 0 } {
+      break
+    }
+    estimate_parasitics -placement
+    set ranges [::balance_ranges $groups $lane_insertion]
   }
-  estimate_parasitics -placement
-  set ranges [::balance_ranges $groups $lane_insertion]
 }
 
 # Earliest and latest sink over every group
@@ -193,15 +282,19 @@ proc ::balance_extent {ranges} {
 }
 
 lassign [::balance_extent $ranges] low high
-utl::info FLW 946 [format "clk_pix taps: %d delay cells in %d groups, target %.3f ns, sinks at %.3f to %.3f ns at slow" \
-  $added [llength $groups] $target $low $high]
+set kept_cells [tcl::mathop::+ 0 {*}[lmap names [dict values $cells] { llength $names }]]
+utl::info FLW 946 [format "clk_pix taps: %d delay cells and %d smaller drivers in %d groups, target %.3f ns,\
+  sinks at %.3f to %.3f ns at slow" $kept_cells [tcl::mathop::+ 0 {*}[dict values $sized]] [llength $groups] \
+  $target $low $high]
 foreach group $groups {
   lassign $group name - sinks
   lassign [dict get $before $name] first_low first_high
   lassign [dict get $ranges $name] group_low group_high
-  set count [expr {[dict exists $cells $name] ? [dict get $cells $name] : 0}]
-  utl::info FLW 947 [format "  %-50s %5d sinks %.3f to %.3f ns, %2d cells, %.3f to %.3f ns" \
-    $name [llength $sinks] $first_low $first_high $count $group_low $group_high]
+  set count [expr {[dict exists $cells $name] ? [llength [dict get $cells $name]] : 0}]
+  set master [[lindex [dict get $drivers $name] 0] getMaster]
+  utl::info FLW 947 [format "  %-50s %5d sinks %.3f to %.3f ns, %2d cells, %-26s %.3f to %.3f ns" \
+    $name [llength $sinks] $first_low $first_high $count [string map {sky130_fd_sc_hd__ {}} [$master getName]] \
+    $group_low $group_high]
 }
 
 # ------------------------------------------------------------------------------
@@ -223,8 +316,8 @@ foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
     lappend heads $pin
   }
 }
-if { [llength $heads] != 2 } {
-  utl::error FLW 840 "[llength $heads] trunk heads on the clk_pix root, not the two trunks"
+if { [llength $heads] < 2 } {
+  utl::error FLW 840 "[llength $heads] trunk heads on the clk_pix root, not both trunks"
 }
 set root_box  [[$block findInst u_clkrst/u_clk_pix_mux/u_cell] getBBox]
 set root_here [list [expr {[$root_box xMax] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]

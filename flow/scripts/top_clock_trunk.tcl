@@ -4,6 +4,7 @@
 
 source [file join [file dirname [info script]] tie_padding.tcl]
 source [file join [file dirname [info script]] trunk_geometry.tcl]
+source [file join [file dirname [info script]] clock_tree_procs.tcl]
 
 set block [ord::get_db_block]
 set ::trunk_dbu [$block getDbUnitsPerMicron]
@@ -15,19 +16,27 @@ set ::trunk_dbu [$block getDbUnitsPerMicron]
 # At the slow corner a buf_16 stage costs about 0.3 ns and each millimetre
 # that it drives about 0.25 ns more, so the trunk stages stand up to 1.3 mm
 # apart (0.5 ns a millimetre, 0.5 ns of slew). buf_16 is 70 ps a stage
-# faster than clkbuf_16 there. The register taps are buf_16 too, because
-# the tree builder skips a net that a clock buffer already drives
-# (CTS-0105). A tap within the stub length of its node is driven by the
-# node itself.
+# faster than clkbuf_16 there, so the trunk, feeds and taps use it. A tap
+# within the stub length of its node is driven by the node itself. The
+# trunk stage reach chooses each tap's node (see trunk_nearest). Below each tap the leaves are those of the
+# lane's tree: a clkbuf_8 for at most twelve registers, or a clock gate,
+# cloned as sdlclkp_4, for at most seven, within cluster_span of half
+# perimeter; a tap drives at most tap_fanout of them within tap_span.
 set trunk_cell   sky130_fd_sc_hd__buf_16
-set feed_cell    sky130_fd_sc_hd__clkbuf_16
+set feed_cell    sky130_fd_sc_hd__buf_16
 set tap_cell     sky130_fd_sc_hd__buf_16
 set lane_cell    sky130_fd_sc_hd__clkbuf_16
-set gate_cell    sky130_fd_sc_hd__clkbuf_4
+set leaf_cell    sky130_fd_sc_hd__clkbuf_8
+set gate_cell    sky130_fd_sc_hd__sdlclkp_4
 set span         1300.0
 set node_fanout  8
 set stub         50.0
-set cluster_size 100
+set leaf_size    12
+set gate_size    7
+set cluster_span 100.0
+set smallest_cluster 4
+set tap_fanout   10
+set tap_span     300.0
 set ::trunk_stage_reach 700.0
 
 # ------------------------------------------------------------------------------
@@ -44,6 +53,11 @@ proc ::trunk_box {inst} {
 }
 
 set mux     [$block findInst u_clkrst/u_clk_pix_mux/u_cell]
+
+# The clk_pix mux drives every trunk. As mux2_4 it took 0.55 ns at ss to
+# its output with 0.35 to 0.48 ns of slew; mux2_8 is the same function at
+# twice the drive, and detailed placement makes room for it.
+$mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
 set mux_box [::trunk_box $mux]
 set ::trunk_macros {}
 foreach inst [$block getInsts] {
@@ -143,79 +157,93 @@ if { [llength $lane_pins] != 4 } {
 }
 
 # ------------------------------------------------------------------------------
-# Register clusters
+# Leaves
 # ------------------------------------------------------------------------------
 
-# k-means on the clock pin locations, seeded on a grid over the registers'
-# bounding box so that the result does not depend on the netlist order
-set count [expr {max(1, int(ceil([llength $register_pins] / double($cluster_size))))}]
-set xs {}
-set ys {}
+# As in the lane, every top register is two cells from its tap: a leaf
+# buffer beside its cluster, or for a gated register its clock gate, cloned
+# for each cluster. The tree builder put two or three levels below each tap
+# and 1.0 to 1.8 ns below the two gates of 560 registers (trial on the
+# placement of run top_gate_branch).
+set free {}
 foreach entry $register_pins {
-  lappend xs [lindex $entry 1]
-  lappend ys [lindex $entry 2]
+  lassign $entry pin x y
+  lappend free [list [sta::sta_to_db_pin $pin] $x $y]
 }
-set x_low  [tcl::mathfunc::min {*}$xs]
-set x_high [tcl::mathfunc::max {*}$xs]
-set y_low  [tcl::mathfunc::min {*}$ys]
-set y_high [tcl::mathfunc::max {*}$ys]
-set columns [expr {max(1, int(round(sqrt($count * ($x_high - $x_low) / max(1.0, $y_high - $y_low)))))}]
-set rows    [expr {max(1, int(ceil($count / double($columns))))}]
-set centers {}
-for {set row 0} {$row < $rows} {incr row} {
-  for {set column 0} {$column < $columns} {incr column} {
-    lappend centers [list [expr {$x_low + ($column + 0.5) * ($x_high - $x_low) / $columns}] \
-                          [expr {$y_low + ($row + 0.5) * ($y_high - $y_low) / $rows}]]
+set gated {}
+foreach entry $gate_pins {
+  set gate [lindex $entry 3]
+  set members {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if { [$iterm getInst] eq $gate } {
+      continue
+    }
+    if { [[$iterm getMTerm] getSigType] ne "CLOCK" || ![[[$iterm getInst] getMaster] isSequential] } {
+      utl::error FLW 968 "[$gate getName] drives [[$iterm getInst] getName], which is no register"
+    }
+    lappend members [list $iterm {*}[::ctree_centre $iterm]]
   }
+  dict set gated [$gate getName] $members
 }
 
-for {set round 0} {$round < 25} {incr round} {
-  set members {}
-  foreach entry $register_pins {
-    lassign $entry - x y
-    set best 0
-    set best_distance 1e18
-    set index 0
-    foreach center $centers {
-      lassign $center cx cy
-      set distance [expr {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy)}]
-      if { $distance < $best_distance } {
-        set best $index
-        set best_distance $distance
+set root_db   [sta::sta_to_db_net $::trunk_root]
+set leaf_pins {}
+set leaf_nets {}
+set leaf_count 0
+set clone_count 0
+foreach {name members} [concat [list free $free] $gated] {
+  set size [expr {$name eq "free" ? $leaf_size : $gate_size}]
+  set first 1
+  foreach cluster [::ctree_clusters $members $size $cluster_span $smallest_cluster] {
+    lassign [::trunk_clear [::ctree_mean $cluster]] x y
+    if { $name eq "free" } {
+      set driver [::ctree_cell $leaf_cell clk_pix_leaf_$leaf_count $x $y]
+      set net    [::ctree_net clk_pix_leaf_$leaf_count]
+      set input  [$driver findITerm A]
+      [$driver findITerm X] connect $net
+      incr leaf_count
+    } elseif { $first } {
+      # The gate keeps its first cluster and moves to it
+      set driver [$block findInst $name]
+      $driver swapMaster [[ord::get_db] findMaster $gate_cell]
+      set net    [[$driver findITerm GCLK] getNet]
+      set input  [$driver findITerm CLK]
+      $input disconnect
+      $driver setLocation [expr {[::ctree_dbu $x] - [[$driver getMaster] getWidth] / 2}] \
+                          [expr {[::ctree_dbu $y] - [[$driver getMaster] getHeight] / 2}]
+      set first 0
+    } else {
+      set original [$block findInst $name]
+      set driver [::ctree_cell $gate_cell clk_gate_clone_$clone_count $x $y]
+      set net    [::ctree_net clk_gate_clone_$clone_count]
+      foreach pin {GATE SCE} {
+        [$driver findITerm $pin] connect [[$original findITerm $pin] getNet]
       }
-      incr index
+      set input  [$driver findITerm CLK]
+      [$driver findITerm GCLK] connect $net
+      incr clone_count
     }
-    dict lappend members $best $entry
-  }
-  set moved 0.0
-  set next {}
-  set kept {}
-  dict for {index group} $members {
-    set center [lindex $centers $index]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach entry $group {
-      set sum_x [expr {$sum_x + [lindex $entry 1]}]
-      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    foreach member $cluster {
+      set iterm [lindex $member 0]
+      if { [$iterm getNet] ne $net } {
+        $iterm disconnect
+        $iterm connect $net
+      }
     }
-    set point [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-    set moved [expr {max($moved, abs([lindex $point 0] - [lindex $center 0]) + abs([lindex $point 1] - [lindex $center 1]))}]
-    lappend next $point
-    lappend kept $group
-  }
-  set centers $next
-  if { $moved < 1.0 } {
-    break
+    lappend leaf_pins [list $input $x $y]
+    lappend leaf_nets $net
   }
 }
+utl::info FLW 969 "clk_pix leaves: $leaf_count leaf buffers for [llength $free] registers,\
+  [llength $gate_pins] clock gates and $clone_count clones for\
+  [tcl::mathop::+ 0 {*}[lmap members [dict values $gated] { llength $members }]] registers"
 
 # ------------------------------------------------------------------------------
 # Taps
 # ------------------------------------------------------------------------------
 
-# Every tap is a buffer at the centre of its own loads: the tree builder
-# moves the driver of a net that it is given to its sinks' centre, and so
-# leaves these where they are. Each entry is {kind input instance point}.
+# Each tap drives at most tap_fanout leaves within tap_span, from their
+# middle. Each entry of ::trunk_taps is {kind input instance point}.
 set ::trunk_taps {}
 set ::trunk_tap_index 0
 
@@ -227,61 +255,39 @@ proc ::trunk_insert {cell pins point name net_name} {
   return [list [sta::sta_to_db_inst $buffer] [get_pins -of_objects $buffer -filter "direction == input"]]
 }
 
-proc ::trunk_tap {kind cell entries point} {
+proc ::trunk_tap {kind cell pins point} {
   set point [::trunk_clear $point]
-  set pins {}
-  foreach entry $entries {
-    lappend pins [lindex $entry 0]
-  }
-  lassign [::trunk_insert $cell $pins $point clk_pix_tap_$::trunk_tap_index clk_pix_leaf_$::trunk_tap_index] inst input
+  lassign [::trunk_insert $cell $pins $point clk_pix_tap_$::trunk_tap_index clk_pix_tapped_$::trunk_tap_index] inst input
   incr ::trunk_tap_index
   lappend ::trunk_taps [list $kind $input $inst $point]
 }
 
-proc ::trunk_centre {entries} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach entry $entries {
-    set sum_x [expr {$sum_x + [lindex $entry 1]}]
-    set sum_y [expr {$sum_y + [lindex $entry 2]}]
+foreach cluster [::ctree_clusters $leaf_pins $tap_fanout $tap_span 3] {
+  set name clk_pix_tap_$::trunk_tap_index
+  set tap  [::ctree_cell $tap_cell $name {*}[::trunk_clear [::ctree_mean $cluster]]]
+  set net  [::ctree_net clk_pix_tapped_$::trunk_tap_index]
+  [$tap findITerm A] connect $root_db
+  [$tap findITerm X] connect $net
+  foreach member $cluster {
+    [lindex $member 0] connect $net
   }
-  return [list [expr {$sum_x / [llength $entries]}] [expr {$sum_y / [llength $entries]}]]
-}
-
-foreach group $kept {
-  set xs {}
-  set ys {}
-  foreach entry $group {
-    lappend xs [lindex $entry 1]
-    lappend ys [lindex $entry 2]
-  }
-  set centre [::trunk_centre $group]
-  utl::info FLW 967 [format "Register cluster at %.0f %.0f um: %d sinks over %.0f x %.0f um" \
-    {*}$centre [llength $group] [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
-    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-  ::trunk_tap registers $tap_cell $group $centre
+  incr ::trunk_tap_index
+  lappend ::trunk_taps [list registers [get_pins $name/A] $tap [::ctree_mean $cluster]]
 }
 
 # Each SRAM clock pin gets a tap just outside the face that it sits on
 # (clk0 west, clk1 north in R0). The pin then sees a short wire and a sharp
 # edge, against the 150 ps clock pin slew at tt.
 foreach entry $sram_pins {
-  lassign $entry - x y inst
+  lassign $entry pin x y inst
   lassign [::trunk_box $inst] x0 y0 x1 y1
   set faces [list [list [expr {$x - $x0}] [expr {$x0 - 8.0}] $y] [list [expr {$x1 - $x}] [expr {$x1 + 8.0}] $y] \
                   [list [expr {$y - $y0}] $x [expr {$y0 - 8.0}]] [list [expr {$y1 - $y}] $x [expr {$y1 + 8.0}]]]
   lassign [lindex [lsort -real -index 0 $faces] 0] - tap_x tap_y
-  ::trunk_tap sram $lane_cell [list $entry] [list $tap_x $tap_y]
+  ::trunk_tap sram $lane_cell [list $pin] [list $tap_x $tap_y]
 }
-
-# Each clock gate gets a tap beside it, so that every gated branch can be
-# delayed on its own after the tree is built.
-foreach entry $gate_pins {
-  lassign $entry - x y
-  ::trunk_tap gate $gate_cell [list $entry] [list $x [expr {$y + 5.0}]]
-}
-utl::info FLW 962 "clk_pix taps: [llength $kept] register clusters, [llength $sram_pins] SRAM pins,\
-  [llength $gate_pins] clock gates"
+utl::info FLW 962 "clk_pix taps: [expr {[llength $::trunk_taps] - [llength $sram_pins]}] taps of leaves,\
+  [llength $sram_pins] SRAM pins"
 
 # ------------------------------------------------------------------------------
 # Trunk nodes
@@ -313,6 +319,7 @@ proc ::trunk_branch {points} {
   }
 }
 set ::trunk_span $span
+set ::trunk_stub $stub
 set ::trunk_cluster $floorplan_cluster
 
 # Each branch ends level with its easternmost tap
@@ -326,7 +333,9 @@ foreach tap $::trunk_taps {
     set spine_end [expr {max($spine_end, $x)}]
   }
 }
-set west_x [expr {($core_x0 + $cluster_x0) / 2.0}]
+# The west strip's trunk runs straight down from the root, beside the
+# cluster, rather than in the strip's middle, 0.12 mm west of the root
+set west_x [expr {min([lindex $root_point 0], $cluster_x0 - 15.0)}]
 set halo_y [expr {($cluster_y1 + [lindex $floorplan_pll_keepout 1]) / 2.0}]
 ::trunk_branch [list $root_point [list $west_x $halo_y] [list $west_x $spine_y] \
                      [list [expr {max($spine_end, $channel_x)}] $spine_y]]
@@ -347,8 +356,12 @@ lappend lane_nodes [lindex $lane_route end]
 
 # A feed leaves its node along the spine to a gap between the macros that
 # its vertical run crosses, turns north or south through that gap, and ends
-# at the tap. Repeaters stand one span apart from the node on.
-proc ::trunk_gap {y_from y_to x_want} {
+# at the tap. The gap is the one that makes the feed shortest, and of two
+# as short the one nearer the tap: taken nearest the tap alone, the feeds
+# to the south-east registers went east of the SRAMs and back, 0.58 mm
+# longer for one tap (trial on the placement of run top_gate_branch).
+# Repeaters stand one span apart from the node on.
+proc ::trunk_gap {x_from y_from y_to x_want} {
   set low  [expr {min($y_from, $y_to)}]
   set high [expr {max($y_from, $y_to)}]
   set walls {}
@@ -371,7 +384,7 @@ proc ::trunk_gap {y_from y_to x_want} {
   set edges [concat [list {-1e9 -1e9}] $merged [list {1e9 1e9}]]
 
   set best $x_want
-  set best_distance 1e18
+  set best_cost {1e18 1e18}
   for {set i 1} {$i < [llength $edges]} {incr i} {
     set left  [lindex $edges [expr {$i - 1}] 1]
     set right [lindex $edges $i 0]
@@ -379,22 +392,28 @@ proc ::trunk_gap {y_from y_to x_want} {
     if { $right - $left < 15.0 } {
       continue
     }
-    set x [expr {max($left + 10.0, min($right - 10.0, $x_want))}]
-    if { $right - $left < 20.0 } {
-      set x [expr {($left + $right) / 2.0}]
-    }
-    if { abs($x - $x_want) < $best_distance } {
-      set best $x
-      set best_distance [expr {abs($x - $x_want)}]
+    foreach want [list $x_want $x_from] {
+      set x [expr {max($left + 10.0, min($right - 10.0, $want))}]
+      if { $right - $left < 20.0 } {
+        set x [expr {($left + $right) / 2.0}]
+      }
+      set cost [list [expr {round(abs($x_from - $x) + abs($x - $x_want))}] [expr {abs($x - $x_want)}]]
+      if { [lindex $cost 0] < [lindex $best_cost 0] || \
+           ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1]) } {
+        set best $x
+        set best_cost $cost
+      }
     }
   }
   return $best
 }
 
 # A node in the channel between the lanes serves no tap, since a feed from
-# it would cross a lane. Each trunk stage above a node counts as
-# trunk_stage_reach of feed, so that a tap takes the node that it reaches
-# first rather than the nearest one.
+# it would cross a lane. A tap takes the node that it reaches first: each
+# trunk stage above the node counts as trunk_stage_reach of feed. Counted
+# in stage times instead, the taps took the shallowest nodes and long
+# feeds, 438 feed repeaters against 180 (trial on the placement of run
+# top_gate_branch).
 proc ::trunk_depth {index} {
   set depth 0
   while { [set index [lindex $::trunk_nodes $index 2]] >= 0 } {
@@ -407,7 +426,7 @@ proc ::trunk_nearest {point} {
   lassign $point x y
   lassign $::trunk_cluster cluster_x0 cluster_y0 cluster_x1 cluster_y1
   set best 0
-  set best_distance 1e18
+  set best_reach 1e18
   set index 0
   foreach node $::trunk_nodes {
     lassign $node node_x node_y
@@ -415,18 +434,19 @@ proc ::trunk_nearest {point} {
       incr index
       continue
     }
-    set distance [expr {abs($x - $node_x) + abs($y - $node_y) + $::trunk_stage_reach * [::trunk_depth $index]}]
-    if { $distance < $best_distance } {
+    set gap_x  [::trunk_gap $node_x $node_y $y $x]
+    set length [expr {abs($node_x - $gap_x) + abs($node_y - $y) + abs($gap_x - $x)}]
+    set reach  [expr {$length + $::trunk_stage_reach * [::trunk_depth $index]}]
+    if { $reach < $best_reach } {
       set best $index
-      set best_distance $distance
+      set best_reach $reach
     }
     incr index
   }
   return $best
 }
 
-# Every tap, a gate's too, takes a feed from its nearest node. Sharing one
-# feed, the gates' taps hung on a net that spanned the die.
+# Every tap takes a feed from its nearest node
 set feeds [lrepeat [llength $::trunk_nodes] {}]
 foreach tap $::trunk_taps {
   set node [::trunk_nearest [lindex $tap 3]]
@@ -442,7 +462,7 @@ for {set n 0} {$n < [llength $::trunk_nodes]} {incr n} {
   foreach feed [lindex $feeds $n] {
     lassign $feed load point
     lassign $point x y
-    set gap_x [::trunk_gap $node_y $y $x]
+    set gap_x [::trunk_gap $node_x $node_y $y $x]
     set path [list [list $node_x $node_y] [list $gap_x $node_y] [list $gap_x $y] [list $x $y]]
     set length [::trunk_length $path]
     if { $length <= $stub } {
@@ -465,33 +485,89 @@ for {set n 0} {$n < [llength $::trunk_nodes]} {incr n} {
   }
 }
 
-# Register trunk buffers from the leaves of the node tree back to the root,
-# each driving its own loads and its children. A node with nothing below it
-# gets no buffer, and one with more than node_fanout loads gets several
-# buffers side by side, so that the depth stays the same. A node of 34
-# loads took 1.0 ns at ss where its neighbours took 0.6 to 0.7 ns (trial
-# on the placement of commit 63cee6a). Nodes 0.8 mm apart took 0.52 to
-# 0.64 ns a stage, 0.7 ns a millimetre against 0.55 at 1.3 mm. The
-# root's node stays one buffer, the head of the register trunk.
+# Register trunk buffers from the leaves of the node tree back to the root.
+# Each node's wire from its parent ends on a through buffer for each of its
+# children and on branch buffers, each of which drives at most node_fanout
+# of one child's feeds and taps over a wire of its own beside the child's
+# through wire. A child's loads go on its through buffer where the two
+# together are at most node_fanout. The root's own loads hang on local
+# buffers beside the root. Local buffers at each node, behind the
+# through wire, cost one more stage of 0.42 ns at ss with the wire's 0.5 ns
+# of slew at their inputs, and buffers that drove their node's feeds and
+# the next node together took 0.68 to 0.79 ns a stage (trials on the
+# placement of run top_gate_branch).
 set trunk_buffers {}
-set child_inputs [lrepeat [llength $::trunk_nodes] {}]
-for {set n [expr {[llength $::trunk_nodes] - 1}]} {$n >= 0} {incr n -1} {
-  set loads [concat [lindex $node_loads $n] [lindex $child_inputs $n]]
-  if { ![llength $loads] } {
-    continue
+set node_inputs [lrepeat [llength $::trunk_nodes] {}]
+set children    [lrepeat [llength $::trunk_nodes] {}]
+for {set n 0} {$n < [llength $::trunk_nodes]} {incr n} {
+  set parent [lindex $::trunk_nodes $n 2]
+  if { $parent >= 0 } {
+    lset children $parent [concat [lindex $children $parent] $n]
   }
-  lassign [lindex $::trunk_nodes $n] x y parent
-  set count [expr {$parent < 0 ? 1 : ([llength $loads] + $node_fanout - 1) / $node_fanout}]
-  set size  [expr {([llength $loads] + $count - 1) / $count}]
+}
+
+# Loads in groups of at most node_fanout
+proc ::trunk_groups {loads fanout} {
+  set count [expr {([llength $loads] + $fanout - 1) / $fanout}]
+  if { $count == 0 } {
+    return {}
+  }
+  set size [expr {([llength $loads] + $count - 1) / $count}]
+  set groups {}
   for {set share 0} {$share < $count} {incr share} {
-    set group [lrange $loads [expr {$share * $size}] [expr {($share + 1) * $size - 1}]]
-    set point [list [expr {$x + 6.0 * $share}] $y]
-    lassign [::trunk_insert $trunk_cell $group $point clk_pix_trunk_${n}_$share clk_pix_trunk_${n}_$share] inst input
-    lappend trunk_buffers $inst
-    if { $parent >= 0 } {
-      lset child_inputs $parent [concat [lindex $child_inputs $parent] [list $input]]
+    lappend groups [lrange $loads [expr {$share * $size}] [expr {($share + 1) * $size - 1}]]
+  }
+  return $groups
+}
+
+for {set n [expr {[llength $::trunk_nodes] - 1}]} {$n >= 0} {incr n -1} {
+  lassign [lindex $::trunk_nodes $n] x y
+  set inputs {}
+  set offset 0
+  set drives {}
+  foreach child [lindex $children $n] {
+    set through [lindex $node_inputs $child]
+    set local   [lindex $node_loads $child]
+    if { [llength $through] + [llength $local] <= $node_fanout } {
+      lappend drives $child [list [concat $through $local]]
+    } else {
+      lappend drives $child [concat [expr {[llength $through] ? [list $through] : {}}] \
+                                    [::trunk_groups $local $node_fanout]]
     }
   }
+  if { $n == 0 } {
+    lappend drives 0 [::trunk_groups [lindex $node_loads 0] $node_fanout]
+  }
+  set local_inputs {}
+  foreach {target groups} $drives {
+    set share 0
+    foreach group $groups {
+      if { ![llength $group] } {
+        continue
+      }
+      lassign [::trunk_insert $trunk_cell $group [list [expr {$x + 6.0 * $offset}] $y] \
+                 clk_pix_trunk_${target}_$share clk_pix_trunk_${target}_$share] inst input
+      lappend trunk_buffers $inst
+      if { $n == 0 && $target == 0 } {
+        lappend local_inputs $input
+      } else {
+        lappend inputs $input
+      }
+      incr offset
+      incr share
+    }
+  }
+
+  # The root's own local buffers hang on one head beside the mux, which
+  # then drives few loads: with them, the mux's output slew rose from
+  # 0.35 to 0.48 ns at ss
+  if { [llength $local_inputs] } {
+    lassign [::trunk_insert $trunk_cell $local_inputs [list [expr {$x + 6.0 * $offset}] $y] \
+               clk_pix_trunk_0_head clk_pix_trunk_0_head] inst input
+    lappend trunk_buffers $inst
+    lappend inputs $input
+  }
+  lset node_inputs $n $inputs
 }
 
 # Lane trunk: four arm buffers at the centre, each driving one lane pin, so
@@ -548,10 +624,12 @@ foreach stop [lreverse $test_stops] {
 utl::info FLW 965 [format "test_clk feed: %d repeaters over %.0f um to the clk_pix mux" \
   [llength $test_buffers] [::trunk_length $test_path]]
 
-# The root keeps the first buffer of each trunk and clk_pix_out
+# The root keeps the root node's buffers, the lane trunk's head and
+# clk_pix_out
 set left [llength [get_pins -of_objects $::trunk_root -filter "direction == input"]]
-if { $left != 3 } {
-  utl::error FLW 936 "clk_pix root keeps $left cell inputs, not the two trunks and clk_pix_out"
+set kept [expr {[llength [lindex $node_inputs 0]] + 2}]
+if { $left != $kept } {
+  utl::error FLW 936 "clk_pix root keeps $left cell inputs, not the $kept of the trunks and clk_pix_out"
 }
 
 # ------------------------------------------------------------------------------
@@ -576,6 +654,14 @@ foreach inst [concat $designed $::reset_trunk_buffers] {
   $inst setPlacementStatus FIRM
 }
 
+# Each clone loads its gate's enable and test_mode, which are buffered here
+# as in the lane's tree, with the flow's cells not to use set first
+global_connect
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # Trunk and feed nets
 # Double width and spacing on the nets that the tree builder does not see
 create_ndr -name clk_pix_trunk -width {met4 0.6 met5 3.2} -spacing {met4 0.6 met5 3.2}
@@ -594,26 +680,21 @@ foreach net $trunk_nets {
 # Leaf nets
 # ------------------------------------------------------------------------------
 
-# The tree builder gets the register taps' nets, pclk behind its mux and
-# every gated clock. The lane, SRAM and gate taps drive their pins directly.
+# The tree builder gets only pclk behind its mux and any gated clock on
+# pclk. The taps and leaves of clk_pix drive their pins directly.
 set tree_nets {}
-set designed_nets $trunk_nets
+set designed_nets [concat $trunk_nets $leaf_nets]
 foreach inst $trunk_buffers {
   lappend designed_nets [[$inst findITerm X] getNet]
 }
 foreach tap $::trunk_taps {
-  set net [[[lindex $tap 2] findITerm X] getNet]
-  if { [lindex $tap 0] == "registers" } {
-    lappend tree_nets $net
-  } else {
-    lappend designed_nets $net
-  }
+  lappend designed_nets [[[lindex $tap 2] findITerm X] getNet]
 }
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { [$inst getName] == "u_clkrst/u_clk_apb_mux/u_cell" } {
     lappend tree_nets [[$inst findITerm X] getNet]
-  } elseif { [string match *__sdlclkp_* $master] } {
+  } elseif { [string match *__sdlclkp_* $master] && [lsearch -exact $leaf_nets [[$inst findITerm GCLK] getNet]] < 0 } {
     lappend tree_nets [[$inst findITerm GCLK] getNet]
   }
 }

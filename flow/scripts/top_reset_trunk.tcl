@@ -314,7 +314,7 @@ foreach inst $old_bufs {
   }
 }
 
-# Centres are ::trunk_centre's, on the same {item x y} entries
+# Centres are ::ctree_mean's, on the same {item x y} entries
 
 # Halves of a point list at the median of one coordinate
 proc ::reset_halves {points index} {
@@ -337,7 +337,7 @@ proc ::reset_feed {pin child_point parent_point} {
 set ::reset_node_index 0
 set ::reset_leaves 0
 proc ::reset_node {points level} {
-  set centre [::trunk_clear [::trunk_centre $points]]
+  set centre [::trunk_clear [::ctree_mean $points]]
   set xs {}
   set ys {}
   foreach point $points {
