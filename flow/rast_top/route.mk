@@ -35,15 +35,16 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 export PRE_CTS_TCL  = $(FLOW_DIR)/scripts/top_clock_trunk.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_clock_balance.tcl
 
-# top_clock_balance.tcl adds the lanes' own tree to each lane pin's arrival
-# and brings every group to the latest, then lifts the whole tree with a
-# root delay to a mean late arrival of TOP_CLOCK_TARGET at ss, the middle
-# of the window of 4.8 to 5.5 ns. Groups are aligned by the middle of their
-# sinks' arrivals. From the routed lane's pin with its slow SPEF, the
+# top_clock_balance.tcl adds the lanes' own tree to each lane pin's arrival,
+# lifts the whole tree with a root delay towards TOP_CLOCK_TARGET at ss,
+# and brings every group's middle to it (or to the latest group's middle,
+# where that is later). From the routed lane's pin with its slow SPEF, the
 # lane's 9,033 flops are clocked 1.987 to 2.370 ns later with the late
-# derate, 2.178 ns in the middle (run lane_tree_balance).
+# derate, 2.178 ns in the middle (run lane_tree_balance). The target is the
+# middle of the tree-stage window of 4.9 to 5.3 ns, in which the lanes'
+# flops then fit only with their pins at 2.913 to 2.930 ns.
 export TOP_LANE_INSERTION = 2.18
-export TOP_CLOCK_TARGET   = 5.15
+export TOP_CLOCK_TARGET   = 5.10
 
 # ------------------------------------------------------------------------------
 # Global route

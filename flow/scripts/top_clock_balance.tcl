@@ -156,17 +156,15 @@ proc ::balance_ranges {groups lane_insertion} {
 # clk_pix taps
 # ------------------------------------------------------------------------------
 
-# Every group's middle, each lane's flops included, is brought to the latest
-# group's middle, as it stands before any delay is added: delay cells
-# while at least the smallest is missing, then in finer steps by making
-# the group's driver smaller (the tap, or the arm of a lane), a size at a
-# time, while the slew that it gives stays within its guard at ss: 0.18 ns
-# where it drives clock pins of gates or macros, as in the lane's tree,
-# 0.30 ns where it drives only buffers. A group that overshoots takes its
-# driver a size back. Delay cells are picked within what is missing, so
-# that they do not overshoot on their own. The smallest delay
-# cell adds about 0.4 ns at ss, which alone left groups up to 0.38 ns late
-# or early (trial on the placement of run top_gate_branch).
+# After the root delay, every group's middle, each lane's flops included,
+# is brought to the target: delay cells first, each the one nearest what
+# is missing, then finer steps by making the group's driver smaller (the
+# tap, or the arm of a lane), a size at a time, while the slew that it
+# gives stays within its guard at ss: 0.18 ns where it drives clock pins
+# of gates or macros, as in the lane's tree, 0.30 ns where it drives only
+# buffers. A group that overshoots takes its driver a size back. The
+# smallest delay cell adds about 0.3 ns at ss, which alone left groups up
+# to 0.38 ns late or early (trial on the placement of run top_gate_branch).
 set ::balance_ladder {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
                       sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set tolerance 0.03
@@ -211,12 +209,79 @@ proc ::balance_size {inst step} {
 }
 
 set ranges [::balance_ranges $groups $lane_insertion]
-set target -1e9
+set latest_middle -1e9
 dict for {name range} $ranges {
   lassign $range low high
-  set target [expr {max($target, ($low + $high) / 2.0)}]
+  set latest_middle [expr {max($latest_middle, ($low + $high) / 2.0)}]
 }
 set before $ranges
+
+# Earliest and latest sink over every group
+proc ::balance_extent {ranges} {
+  set low  1e9
+  set high -1e9
+  dict for {name range} $ranges {
+    set low  [expr {min($low, [lindex $range 0])}]
+    set high [expr {max($high, [lindex $range 1])}]
+  }
+  return [list $low $high]
+}
+
+# ------------------------------------------------------------------------------
+# Root delay
+# ------------------------------------------------------------------------------
+
+# Delay cells between the root and both trunks lift the latest group
+# towards TOP_CLOCK_TARGET at ss without passing it. clk_pix_out keeps its
+# own branch ahead of them. The delay is common to every launch and capture
+# inside the clock, so path-based pessimism removal takes it out of every
+# internal path.
+if { ![info exists ::env(TOP_CLOCK_TARGET)] } {
+  utl::error FLW 839 "TOP_CLOCK_TARGET is not set"
+}
+set clock_target $::env(TOP_CLOCK_TARGET)
+set root_net [get_nets -of_objects [get_pins u_clkrst/u_clk_pix_mux/u_cell/X]]
+set heads {}
+foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
+  if { [string match *clk_pix_*trunk_* [get_full_name [get_cells -of_objects $pin]]] } {
+    lappend heads $pin
+  }
+}
+if { [llength $heads] < 2 } {
+  utl::error FLW 840 "[llength $heads] trunk heads on the clk_pix root, not both trunks"
+}
+set root_box  [[$block findInst u_clkrst/u_clk_pix_mux/u_cell] getBBox]
+set root_here [list [expr {[$root_box xMax] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
+set missing   [expr {$clock_target - $latest_middle}]
+set root_added 0
+while { 1 } {
+  set cell ""
+  foreach {name delays} $::balance_cells {
+    if { [lindex $delays 0] <= $missing } {
+      set cell $name
+      break
+    }
+  }
+  if { $cell eq "" } {
+    break
+  }
+  set buffer [insert_buffer -buffer_cell $cell -net $root_net -load_pins $heads -location $root_here \
+                -buffer_name clk_pix_root_delay_$root_added -net_name clk_pix_root_delayed_$root_added]
+  set heads [get_pins -of_objects $buffer -filter "direction == input"]
+  set missing [expr {$missing - [lindex [dict get $::balance_cells $cell] 0]}]
+  incr root_added
+}
+if { $root_added } {
+  estimate_parasitics -placement
+  set ranges [::balance_ranges $groups $lane_insertion]
+}
+lassign [::balance_extent $ranges] low high
+utl::info FLW 841 [format "clk_pix root delay: %d cells towards %.3f ns, sinks at %.3f to %.3f ns at slow" \
+  $root_added $clock_target $low $high]
+
+# Every group is then brought to TOP_CLOCK_TARGET, or to the latest
+# group's middle where that is later
+set target [expr {max($clock_target, $latest_middle)}]
 set cells  {}
 set sized  {}
 set frozen {}
@@ -270,17 +335,6 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 
-# Earliest and latest sink over every group
-proc ::balance_extent {ranges} {
-  set low  1e9
-  set high -1e9
-  dict for {name range} $ranges {
-    set low  [expr {min($low, [lindex $range 0])}]
-    set high [expr {max($high, [lindex $range 1])}]
-  }
-  return [list $low $high]
-}
-
 lassign [::balance_extent $ranges] low high
 set kept_cells [tcl::mathop::+ 0 {*}[lmap names [dict values $cells] { llength $names }]]
 utl::info FLW 946 [format "clk_pix taps: %d delay cells and %d smaller drivers in %d groups, target %.3f ns,\
@@ -296,45 +350,6 @@ foreach group $groups {
     $name [llength $sinks] $first_low $first_high $count [string map {sky130_fd_sc_hd__ {}} [$master getName]] \
     $group_low $group_high]
 }
-
-# ------------------------------------------------------------------------------
-# Root delay
-# ------------------------------------------------------------------------------
-
-# Delay cells between the root and both trunks lift every sink to a mean
-# late arrival of TOP_CLOCK_TARGET at ss, the middle of the window of 4.8 to
-# 5.5 ns after the PLL pin. clk_pix_out keeps its own branch ahead of them.
-# The delay is common to every launch and capture inside the clock, so
-# path-based pessimism removal takes it out of every internal path.
-if { ![info exists ::env(TOP_CLOCK_TARGET)] } {
-  utl::error FLW 839 "TOP_CLOCK_TARGET is not set"
-}
-set root_net [get_nets -of_objects [get_pins u_clkrst/u_clk_pix_mux/u_cell/X]]
-set heads {}
-foreach pin [get_pins -of_objects $root_net -filter "direction == input"] {
-  if { [string match *clk_pix_*trunk_* [get_full_name [get_cells -of_objects $pin]]] } {
-    lappend heads $pin
-  }
-}
-if { [llength $heads] < 2 } {
-  utl::error FLW 840 "[llength $heads] trunk heads on the clk_pix root, not both trunks"
-}
-set root_box  [[$block findInst u_clkrst/u_clk_pix_mux/u_cell] getBBox]
-set root_here [list [expr {[$root_box xMax] / double($dbu)}] [expr {[$root_box yMin] / double($dbu)}]]
-set missing   [expr {$::env(TOP_CLOCK_TARGET) - $target}]
-set root_added 0
-while { [set cell [::balance_pick $missing]] != "" } {
-  set buffer [insert_buffer -buffer_cell $cell -net $root_net -load_pins $heads -location $root_here \
-                -buffer_name clk_pix_root_delay_$root_added -net_name clk_pix_root_delayed_$root_added]
-  set heads [get_pins -of_objects $buffer -filter "direction == input"]
-  set missing [expr {$missing - [lindex [dict get $::balance_cells $cell] 0]}]
-  incr root_added
-}
-estimate_parasitics -placement
-set ranges [::balance_ranges $groups $lane_insertion]
-lassign [::balance_extent $ranges] low high
-utl::info FLW 841 [format "clk_pix root delay: %d cells towards %.3f ns, sinks at %.3f to %.3f ns at slow" \
-  $root_added $::env(TOP_CLOCK_TARGET) $low $high]
 
 # ------------------------------------------------------------------------------
 # pclk in the test modes

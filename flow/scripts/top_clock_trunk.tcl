@@ -198,7 +198,7 @@ foreach {name members} [concat [list free $free] $gated] {
     lassign [::trunk_clear [::ctree_mean $cluster]] x y
     if { $name eq "free" } {
       set driver [::ctree_cell $leaf_cell clk_pix_leaf_$leaf_count $x $y]
-      set net    [::ctree_net clk_pix_leaf_$leaf_count]
+      set net    [::ctree_net clk_pix_leaf_${leaf_count}_net]
       set input  [$driver findITerm A]
       [$driver findITerm X] connect $net
       incr leaf_count
@@ -215,7 +215,7 @@ foreach {name members} [concat [list free $free] $gated] {
     } else {
       set original [$block findInst $name]
       set driver [::ctree_cell $gate_cell clk_gate_clone_$clone_count $x $y]
-      set net    [::ctree_net clk_gate_clone_$clone_count]
+      set net    [::ctree_net clk_gate_clone_${clone_count}_net]
       foreach pin {GATE SCE} {
         [$driver findITerm $pin] connect [[$original findITerm $pin] getNet]
       }
@@ -487,15 +487,18 @@ for {set n 0} {$n < [llength $::trunk_nodes]} {incr n} {
 
 # Register trunk buffers from the leaves of the node tree back to the root.
 # Each node's wire from its parent ends on a through buffer for each of its
-# children and on branch buffers, each of which drives at most node_fanout
-# of one child's feeds and taps over a wire of its own beside the child's
-# through wire. A child's loads go on its through buffer where the two
-# together are at most node_fanout. The root's own loads hang on local
-# buffers beside the root. Local buffers at each node, behind the
-# through wire, cost one more stage of 0.42 ns at ss with the wire's 0.5 ns
-# of slew at their inputs, and buffers that drove their node's feeds and
-# the next node together took 0.68 to 0.79 ns a stage (trials on the
-# placement of run top_gate_branch).
+# children and on one head, which drives the node's branch buffers beside
+# it. Each branch buffer drives at most node_fanout of one child's feeds
+# and taps over a wire of its own beside the child's through wire. A
+# child's feeds and taps go on its through buffer instead where the two
+# together are at most node_fanout. The root's own feeds and taps hang on
+# local buffers behind the root's head. So each through wire carries two
+# or three loads, and the trunk to the farthest node stays fast: with the
+# branch buffers on the through wires, up to seven loads a node, its
+# stages took 0.66 to 0.74 ns at ss, and with local buffers behind each
+# node's through wire and the feeds on the same wire as the next node,
+# 0.68 to 0.79 ns (trials on the placements of run top_gate_branch and
+# commit cf3348b).
 set trunk_buffers {}
 set node_inputs [lrepeat [llength $::trunk_nodes] {}]
 set children    [lrepeat [llength $::trunk_nodes] {}]
@@ -525,22 +528,26 @@ for {set n [expr {[llength $::trunk_nodes] - 1}]} {$n >= 0} {incr n -1} {
   set inputs {}
   set offset 0
   set drives {}
+  # {target through groups}: a through group hangs on the node's wire, the
+  # others behind the node's head
   foreach child [lindex $children $n] {
     set through [lindex $node_inputs $child]
     set local   [lindex $node_loads $child]
     if { [llength $through] + [llength $local] <= $node_fanout } {
-      lappend drives $child [list [concat $through $local]]
+      lappend drives $child 1 [list [concat $through $local]]
     } else {
-      lappend drives $child [concat [expr {[llength $through] ? [list $through] : {}}] \
-                                    [::trunk_groups $local $node_fanout]]
+      if { [llength $through] } {
+        lappend drives $child 1 [list $through]
+      }
+      lappend drives $child 0 [::trunk_groups $local $node_fanout]
     }
   }
   if { $n == 0 } {
-    lappend drives 0 [::trunk_groups [lindex $node_loads 0] $node_fanout]
+    lappend drives 0 0 [::trunk_groups [lindex $node_loads 0] $node_fanout]
   }
-  set local_inputs {}
-  foreach {target groups} $drives {
-    set share 0
+  set head_loads {}
+  foreach {target through groups} $drives {
+    set share [expr {$through ? 0 : 1}]
     foreach group $groups {
       if { ![llength $group] } {
         continue
@@ -548,22 +555,21 @@ for {set n [expr {[llength $::trunk_nodes] - 1}]} {$n >= 0} {incr n -1} {
       lassign [::trunk_insert $trunk_cell $group [list [expr {$x + 6.0 * $offset}] $y] \
                  clk_pix_trunk_${target}_$share clk_pix_trunk_${target}_$share] inst input
       lappend trunk_buffers $inst
-      if { $n == 0 && $target == 0 } {
-        lappend local_inputs $input
-      } else {
+      if { $through } {
         lappend inputs $input
+      } else {
+        lappend head_loads $input
       }
       incr offset
       incr share
     }
   }
 
-  # The root's own local buffers hang on one head beside the mux, which
-  # then drives few loads: with them, the mux's output slew rose from
-  # 0.35 to 0.48 ns at ss
-  if { [llength $local_inputs] } {
-    lassign [::trunk_insert $trunk_cell $local_inputs [list [expr {$x + 6.0 * $offset}] $y] \
-               clk_pix_trunk_0_head clk_pix_trunk_0_head] inst input
+  # At the root the head also keeps the mux's load small: with the root's
+  # local buffers on it, the mux's output slew rose from 0.35 to 0.48 ns at ss
+  if { [llength $head_loads] } {
+    lassign [::trunk_insert $trunk_cell $head_loads [list [expr {$x + 6.0 * $offset}] [expr {$y + 6.0}]] \
+               clk_pix_trunk_${n}_head clk_pix_trunk_${n}_head] inst input
     lappend trunk_buffers $inst
     lappend inputs $input
   }
