@@ -40,10 +40,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_clock_balance.tcl
 # and brings every group's middle to it (or to the latest group's middle,
 # where that is later). From the routed lane's pin with its slow SPEF, the
 # lane's 9,033 flops are clocked 1.987 to 2.370 ns later with the late
-# derate, 2.178 ns in the middle (run lane_tree_balance). The target is the
-# middle of the tree-stage window of 4.9 to 5.3 ns, in which the lanes'
-# flops then fit only with their pins at 2.913 to 2.930 ns.
-export TOP_LANE_INSERTION = 2.18
+# derate (run lane_tree_balance), and at the top, with the slew that the
+# lane pin sees there, 1.960 to 2.343 ns, 2.152 ns in the middle (run
+# top_gate_leaves). The target is the middle of the tree-stage window of
+# 4.9 to 5.3 ns, in which the lanes' flops then fit only with their pins
+# at 2.940 to 2.957 ns.
+export TOP_LANE_INSERTION = 2.15
 export TOP_CLOCK_TARGET   = 5.10
 
 # ------------------------------------------------------------------------------

@@ -27,7 +27,10 @@ set ::balance_cells {
 
 # The cell that comes nearest what is missing, where it brings the group
 # more than 0.03 ns nearer. Between the taps, buf_16 (0.31 ns at ss) fills
-# the smallest gaps as well.
+# the smallest gaps as well. Chains of up to three cells whose delays add
+# up nearest to what is missing left the lanes 0.15 ns short against
+# 0.09 ns with one cell at a time (trial on the placement of commit
+# cf3348b), as a chained cell's delay is smaller than listed.
 proc ::balance_pick {missing} {
   set best ""
   set best_off [expr {$missing - 0.03}]
@@ -162,7 +165,10 @@ proc ::balance_ranges {groups lane_insertion} {
 # tap, or the arm of a lane), a size at a time, while the slew that it
 # gives stays within its guard at ss: 0.18 ns where it drives clock pins
 # of gates or macros, as in the lane's tree, 0.30 ns where it drives only
-# buffers. A group that overshoots takes its driver a size back. The
+# buffers. A group that overshoots takes its driver a size back. A group
+# whose driver cannot be made smaller, such as a lane's arm held by the
+# 0.18 ns guard at the lane pin, swaps its last delay cell for the
+# version of single drive, 0.06 to 0.11 ns slower beside its pin. The
 # smallest delay cell adds about 0.3 ns at ss, which alone left groups up
 # to 0.38 ns late or early (trial on the placement of run top_gate_branch).
 set ::balance_ladder {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
@@ -285,6 +291,14 @@ set target [expr {max($clock_target, $latest_middle)}]
 set cells  {}
 set sized  {}
 set frozen {}
+set weakened {}
+set ::balance_weaker {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s50_1
+  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s18_1
+  sky130_fd_sc_hd__clkbuf_2        sky130_fd_sc_hd__clkbuf_1
+  sky130_fd_sc_hd__buf_16          sky130_fd_sc_hd__buf_4
+}
 set added  0
 # Delay cells, then sizes, three times over: a group that its smallest
 # driver left short takes another cell. insert_buffer stops with EST-0104
@@ -297,8 +311,8 @@ for {set pass 0} {$pass < 3} {incr pass} {
       lassign [dict get $ranges $name] low high
       set cell [::balance_pick [expr {$target - ($low + $high) / 2.0}]]
       if { $cell ne "" } {
-        ::balance_insert $entry $cell clk_pix_delay_$added
-        dict lappend cells $name clk_pix_delay_$added
+        set buffer [::balance_insert $entry $cell clk_pix_delay_$added]
+        dict lappend cells $name [get_full_name $buffer]
         incr added
         incr inserted
       }
@@ -324,6 +338,21 @@ for {set pass 0} {$pass < 3} {incr pass} {
         incr changed
       } elseif { $missing > $tolerance && ![dict exists $frozen $name] && [::balance_size $driver 1] } {
         dict incr sized $name
+        incr changed
+      } elseif { $missing > $tolerance && ![dict exists $weakened $name] && [dict exists $cells $name] } {
+        # A driver that cannot be made smaller leaves the last delay cell,
+        # beside the entry pin, to be swapped for its single-drive version
+        set last [[ord::get_db_block] findInst [lindex [dict get $cells $name] end]]
+        set master [[$last getMaster] getName]
+        if { [dict exists $::balance_weaker $master] } {
+          $last swapMaster [[ord::get_db] findMaster [dict get $::balance_weaker $master]]
+          dict set weakened $name $master
+          incr changed
+        }
+      } elseif { $missing < -$tolerance && [dict exists $weakened $name] && [dict get $weakened $name] ne "" } {
+        set last [[ord::get_db_block] findInst [lindex [dict get $cells $name] end]]
+        $last swapMaster [[ord::get_db] findMaster [dict get $weakened $name]]
+        dict set weakened $name ""
         incr changed
       }
     }

@@ -646,6 +646,65 @@ set ::reset_trunk_buffers {}
 source [file join [file dirname [info script]] top_reset_trunk.tcl]
 
 # ------------------------------------------------------------------------------
+# pclk tree
+# ------------------------------------------------------------------------------
+
+# pclk gets a tree of the same kind behind its mux: leaf buffers of at most
+# leaf_size registers within cluster_span, under branch buffers of at most
+# tap_fanout leaves within tap_span, all on one root buffer beside the mux.
+# Given pclk, the tree builder left leaf buffers up to 1.2 mm from their
+# registers, and 88 clock pins over 150 ps at tt (run top_gate_leaves).
+set apb_mux [$block findInst u_clkrst/u_clk_apb_mux/u_cell]
+set apb_net [[$apb_mux findITerm X] getNet]
+set apb_sinks {}
+foreach iterm [$apb_net getITerms] {
+  if { [$iterm isOutputSignal] } {
+    continue
+  }
+  set inst [$iterm getInst]
+  if { ![[$inst getMaster] isSequential] || [[$iterm getMTerm] getSigType] ne "CLOCK" } {
+    utl::error FLW 970 "pclk reaches [$inst getName]/[[$iterm getMTerm] getName], which is no register clock pin"
+  }
+  lappend apb_sinks [list $iterm {*}[::ctree_centre $iterm]]
+}
+lassign [::trunk_box $apb_mux] apb_x0 apb_y0 apb_x1 apb_y1
+set apb_root [::ctree_cell $lane_cell pclk_root [expr {$apb_x1 + 4.0}] [expr {($apb_y0 + $apb_y1) / 2.0}]]
+set apb_root_net [::ctree_net pclk_root_net]
+[$apb_root findITerm A] connect $apb_net
+[$apb_root findITerm X] connect $apb_root_net
+lappend leaf_nets $apb_root_net
+set apb_leaves {}
+set apb_leaf_count 0
+foreach cluster [::ctree_clusters $apb_sinks $leaf_size $cluster_span $smallest_cluster] {
+  lassign [::trunk_clear [::ctree_mean $cluster]] x y
+  set leaf [::ctree_cell $leaf_cell pclk_leaf_$apb_leaf_count $x $y]
+  set net  [::ctree_net pclk_leaf_${apb_leaf_count}_net]
+  [$leaf findITerm X] connect $net
+  foreach member $cluster {
+    [lindex $member 0] disconnect
+    [lindex $member 0] connect $net
+  }
+  lappend apb_leaves [list [$leaf findITerm A] $x $y]
+  lappend leaf_nets $net
+  incr apb_leaf_count
+}
+set apb_branch_count 0
+foreach cluster [::ctree_clusters $apb_leaves $tap_fanout $tap_span 2] {
+  lassign [::trunk_clear [::ctree_mean $cluster]] x y
+  set branch [::ctree_cell $lane_cell pclk_branch_$apb_branch_count $x $y]
+  set net    [::ctree_net pclk_branch_${apb_branch_count}_net]
+  [$branch findITerm A] connect $apb_root_net
+  [$branch findITerm X] connect $net
+  foreach member $cluster {
+    [lindex $member 0] connect $net
+  }
+  lappend leaf_nets $net
+  incr apb_branch_count
+}
+utl::info FLW 971 "pclk tree: root, $apb_branch_count branch buffers and $apb_leaf_count leaf buffers\
+  for [llength $apb_sinks] registers"
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 
@@ -686,8 +745,8 @@ foreach net $trunk_nets {
 # Leaf nets
 # ------------------------------------------------------------------------------
 
-# The tree builder gets only pclk behind its mux and any gated clock on
-# pclk. The taps and leaves of clk_pix drive their pins directly.
+# The tree builder gets only any gated clock left on pclk. The taps and
+# leaves of both clocks drive their pins directly.
 set tree_nets {}
 set designed_nets [concat $trunk_nets $leaf_nets]
 foreach inst $trunk_buffers {
@@ -699,7 +758,7 @@ foreach tap $::trunk_taps {
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { [$inst getName] == "u_clkrst/u_clk_apb_mux/u_cell" } {
-    lappend tree_nets [[$inst findITerm X] getNet]
+    lappend designed_nets [[$inst findITerm X] getNet]
   } elseif { [string match *__sdlclkp_* $master] && [lsearch -exact $leaf_nets [[$inst findITerm GCLK] getNet]] < 0 } {
     lappend tree_nets [[$inst findITerm GCLK] getNet]
   }
@@ -733,8 +792,17 @@ foreach net $tree_nets {
 }
 utl::info FLW 935 "Clock trees on [llength $tree_names] nets"
 # The builder splits -clk_nets at spaces and looks the names up as odb writes
-# them, escapes included, so the names go in as one plain string.
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_names " "]]]
+# them, escapes included, so the names go in as one plain string. Without
+# any, it would build on every clock again, so the flow's call is replaced
+# for this stage, as in the lane's tree.
+if { [llength $tree_names] } {
+  set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_names " "]]]
+} elseif { [info commands ::top_tree_builder] eq "" } {
+  rename ::clock_tree_synthesis ::top_tree_builder
+  proc ::clock_tree_synthesis {args} {
+    utl::info FLW 972 "clk_pix and pclk trees built by top_clock_trunk.tcl, builder not run"
+  }
+}
 
 # Lockup latch nets
 # The stitcher named each lockup latch's output net after the latch, and a
