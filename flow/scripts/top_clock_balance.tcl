@@ -165,17 +165,21 @@ proc ::balance_ranges {groups lane_insertion} {
 # tap, or the arm of a lane), a size at a time, while the slew that it
 # gives stays within its guard at ss: 0.18 ns where it drives clock pins
 # of gates or macros, as in the lane's tree, 0.30 ns where it drives only
-# buffers. A group that overshoots takes its driver a size back. A group
-# whose driver cannot be made smaller, such as a lane's arm held by the
-# 0.18 ns guard at the lane pin, swaps its last delay cell for the
-# version of single drive, 0.06 to 0.11 ns slower beside its pin. The
+# buffers and 0.40 ns where it drives only delay cells of this balance,
+# which sharpen the edge again, judged on what it drives at the time: a
+# lane's arm, held by the lane pin's guard, drives a delay cell once one
+# is in (with the guard of the lane pin kept, the lanes stayed 0.1 ns
+# short in run top_gate_pclk, and with 0.30 ns one of four did).
+# A group that overshoots takes its driver a size back. A group whose
+# driver cannot be made smaller swaps its last delay cell for the version
+# of single drive, 0.06 to 0.11 ns slower beside its pin. The
 # smallest delay cell adds about 0.3 ns at ss, which alone left groups up
 # to 0.38 ns late or early (trial on the placement of run top_gate_branch).
 set ::balance_ladder {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
                       sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set tolerance 0.03
 
-# The cell that each group sizes, and its slew guard
+# The cell that each group sizes
 set drivers {}
 foreach group $groups {
   lassign $group name entry
@@ -183,24 +187,27 @@ foreach group $groups {
   if { $cell eq "" } {
     set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $entry] -filter "direction == output"]]
   }
-  set output [get_pins -of_objects $cell -filter "direction == output"]
-  set guard 0.30
-  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
-    set db [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if { [[$db getMaster] isBlock] || [[$db getMaster] isSequential] || [string match *__sdlclkp_* [[$db getMaster] getName]] } {
-      set guard 0.18
-    }
-  }
-  dict set drivers $name [list [sta::sta_to_db_inst $cell] $guard]
+  dict set drivers $name [sta::sta_to_db_inst $cell]
 }
 
-proc ::balance_slew {inst} {
+# Whether the slew that a driver gives is over its guard, which follows
+# what it drives now: a lane's arm that drove the lane pin drives a delay
+# cell once one stands between them
+proc ::balance_over {inst} {
   set output [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
   set worst 0.0
+  set guard 0.40
   foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
+    set cell [get_cells -of_objects $pin]
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    if { [$master isBlock] || [$master isSequential] || [string match *__sdlclkp_* [$master getName]] } {
+      set guard 0.18
+    } elseif { ![string match *clk_pix_delay_* [get_full_name $cell]] } {
+      set guard [expr {min($guard, 0.30)}]
+    }
   }
-  return $worst
+  return [expr {$worst > $guard}]
 }
 
 proc ::balance_size {inst step} {
@@ -328,10 +335,10 @@ for {set pass 0} {$pass < 3} {incr pass} {
     foreach group $groups {
       lassign $group name entry
       lassign [dict get $ranges $name] low high
-      lassign [dict get $drivers $name] driver guard
+      set driver [dict get $drivers $name]
       set missing [expr {$target - ($low + $high) / 2.0}]
       set smaller [expr {[dict exists $sized $name] ? [dict get $sized $name] : 0}]
-      if { ($smaller > 0 && [::balance_slew $driver] > $guard) || ($smaller > 0 && $missing < -$tolerance) } {
+      if { ($smaller > 0 && [::balance_over $driver]) || ($smaller > 0 && $missing < -$tolerance) } {
         ::balance_size $driver -1
         dict incr sized $name -1
         dict set frozen $name 1
@@ -374,7 +381,7 @@ foreach group $groups {
   lassign [dict get $before $name] first_low first_high
   lassign [dict get $ranges $name] group_low group_high
   set count [expr {[dict exists $cells $name] ? [llength [dict get $cells $name]] : 0}]
-  set master [[lindex [dict get $drivers $name] 0] getMaster]
+  set master [[dict get $drivers $name] getMaster]
   utl::info FLW 947 [format "  %-50s %5d sinks %.3f to %.3f ns, %2d cells, %-26s %.3f to %.3f ns" \
     $name [llength $sinks] $first_low $first_high $count [string map {sky130_fd_sc_hd__ {}} [$master getName]] \
     $group_low $group_high]

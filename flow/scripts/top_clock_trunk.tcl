@@ -58,6 +58,17 @@ set mux     [$block findInst u_clkrst/u_clk_pix_mux/u_cell]
 # its output with 0.35 to 0.48 ns of slew; mux2_8 is the same function at
 # twice the drive, and detailed placement makes room for it.
 $mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
+
+# ref_clk reaches the PLL from the west edge through the buffer that the
+# flow put beside its port. As clkbuf_4 over 300 um it gave the PLL's
+# ref_clk pin 172 ps of slew at tt (run top_gate_pclk), against 150 ps, so
+# it drives as clkbuf_16.
+set ref_driver [[[$block findInst u_pll] findITerm ref_clk] getNet]
+set ref_driver [$ref_driver getFirstOutput]
+if { $ref_driver ne "NULL" && [string match sky130_fd_sc_hd__*buf_* [[[$ref_driver getInst] getMaster] getName]] } {
+  [$ref_driver getInst] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+  utl::info FLW 973 "ref_clk driver [[$ref_driver getInst] getName] sized to clkbuf_16"
+}
 set mux_box [::trunk_box $mux]
 set ::trunk_macros {}
 foreach inst [$block getInsts] {
