@@ -59,16 +59,19 @@ set mux     [$block findInst u_clkrst/u_clk_pix_mux/u_cell]
 # twice the drive, and detailed placement makes room for it.
 $mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
 
-# ref_clk reaches the PLL from the west edge through the buffer that the
-# flow put beside its port. As clkbuf_4 over 300 um it gave the PLL's
-# ref_clk pin 172 ps of slew at tt (run top_gate_pclk), against 150 ps, so
-# it drives as clkbuf_16.
-set ref_driver [[[$block findInst u_pll] findITerm ref_clk] getNet]
-set ref_driver [$ref_driver getFirstOutput]
-if { $ref_driver ne "NULL" && [string match sky130_fd_sc_hd__*buf_* [[[$ref_driver getInst] getMaster] getName]] } {
-  [$ref_driver getInst] swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-  utl::info FLW 973 "ref_clk driver [[$ref_driver getInst] getName] sized to clkbuf_16"
+# ref_clk reaches the PLL from the west edge through the buffer that
+# top_antenna.tcl put beside its port and holds dont_touch. As clkbuf_4
+# over 300 um it gave the PLL's ref_clk pin 172 ps of slew at tt (run
+# top_gate_pclk), against 150 ps, so it drives as clkbuf_16 from here on.
+set ref_driver [[[[$block findInst u_pll] findITerm ref_clk] getNet] getFirstOutput]
+if { $ref_driver eq "NULL" || ![string match ref_clk_driver* [[$ref_driver getInst] getName]] } {
+  utl::error FLW 973 "The PLL's ref_clk pin is not driven by the buffer of top_antenna.tcl"
 }
+set ref_driver [$ref_driver getInst]
+$ref_driver setDoNotTouch 0
+$ref_driver swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+$ref_driver setDoNotTouch 1
+utl::info FLW 974 "ref_clk driver [$ref_driver getName] sized to clkbuf_16"
 set mux_box [::trunk_box $mux]
 set ::trunk_macros {}
 foreach inst [$block getInsts] {
