@@ -361,6 +361,21 @@ balanced to the lanes' mean arrival. The flow's tree builder is given only
 the leaf nets behind each tap, because it places a branch's driver at the
 centre of its sinks and so cannot build the trunk.
 
+As built on main (``flow/scripts/top_clock_trunk.tcl``, runs
+top_gate_leaves to top_gate_arms), the top's tree follows the lane's below
+the taps instead: a leaf buffer beside each cluster of at most twelve
+registers and each clock gate cloned for each cluster of at most seven,
+under taps of at most ten leaves, and pclk gets a tree of the same kind;
+the tree builder is no longer run. Each trunk node's wire carries only its
+children's through buffers and one head for the branch buffers that
+carry the next node's feeds on wires of their own. The top's farthest
+registers, by the south-east SRAMs about 6.3 mm of route from the PLL,
+are then reached at about 5.1 ns before any delay cell, later than the
+lanes' flops (about 4.35 ns), so no root delay is added and the lanes
+take their delay at their pins: the top then reaches the lane pins at
+about 2.95 ns, against the 1.9 ns of Table 6, which assumed the lanes to
+be the latest sinks.
+
 The root delay lifts the whole tree into the window of Table 6. It is
 common to every launch and capture, so it costs nothing on internal paths.
 Clock delay cells that an ECO adds must keep every sink inside the window.

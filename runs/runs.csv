@@ -55,3 +55,6 @@ lane_margin_pass,rast_lane,6_final,0.15,0.00,0.05,n/a,0,n/a,n/a,472274
 top_gate_branch,rast_top,4_cts,0.00,0.00,0.05,n/a,n/a,n/a,n/a,n/a
 lane_branch_pass,rast_lane,6_final,0.20,0.00,0.04,n/a,0,n/a,n/a,473730
 lane_tree_balance,rast_lane,6_final,0.16,0.00,0.05,n/a,0,n/a,n/a,473801
+top_gate_leaves,rast_top,4_cts,0.00,n/a,0.05,n/a,n/a,n/a,n/a,n/a
+top_gate_pclk,rast_top,4_cts,0.01,n/a,0.05,n/a,n/a,n/a,n/a,n/a
+top_gate_arms,rast_top,4_cts,0.01,n/a,0.05,n/a,n/a,n/a,n/a,n/a

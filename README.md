@@ -34,8 +34,8 @@ Main now carries the work of release 1.1, which moves both clock trees by
 floorplan (the plan's section on release 1.1): the lanes in a 2 x 2 cluster
 beside the PLL, the lane's signal pins on one edge and its clock pin facing
 the vertical channel, a lane clock tree of five cells, new lane port
-budgets from the window of 4.8 to 5.5 ns, and the top's trunks rebuilt for
-the cluster. Main is **not signed off**: its top has been built through its
+budgets from the window of 4.8 to 5.5 ns, and the top's trunks, leaves
+and pclk tree rebuilt for the cluster. Main is **not signed off**: its top has been built through its
 clock tree stage only, where the tree-stage gate failed, so it was not
 routed (Release 1.1 on main, below). The RTL is that of commit 24f8acb
 throughout.
@@ -88,20 +88,22 @@ Table 1 gives the targets against the results. Each figure names its run.
 Release 1.1 changes the floorplan and both clock trees and keeps the RTL,
 the die, the SRAMs, the PLL's corner and halo, the VDDA straps and the top's
 port edges. Table 2 gives where each part stands on main. Its runs were
-made on this machine from an empty `build/` with the flow files of commits
-015a554, 56fd138 (the lane's slew margin) and 8991847 (the lane's branch
-buffers at full size, run `top_gate_branch`); the top's floorplan is that
-of commit 7328541, which all three keep.
+made on this machine with `make`: the first from an empty `build/` with
+the flow files of commit 015a554, the later ones from the stages that each
+change reran. The lane figures come from commit cf3348b (run
+`lane_tree_balance`), the top's clock tree figures from commit 4ae8746
+(run `top_gate_arms`) on the placement of commit cf3348b; the top's
+floorplan is that of commit 7328541, which all of them keep.
 
 | Part | State | Figures | Run |
 |---|---|---|---|
 | Plan and review (`doc/plan.rst`, `doc/design_review.rst`) | window 4.8 to 5.5 ns, Table 6 derived again, rows D1 to D5 with the runs that cover them | records in 3.2 ns, pix_ready 4.4 ns, outputs 4.0 ns, rst_n 5.0 ns | |
-| Lane pins and tree | signal pins on the north edge in R0, scan at its east end, clk_pix at the middle of the east edge; five cells from the pin to every flop, gates cloned to clusters of seven, branch buffers at full size | routed 1.896 to 2.352 ns at ss (spread 0.456 ns against 0.3), every clock pin within 150 ps at tt (147 ps) | `lane_tree_stage`, `lane_branch_pass` |
-| Lane sign-off | whole run with `--record`: **SIGNOFF PASS**, 28 checks, on the lane of commit 8991847, and before it on that of commit 56fd138; the first routing failed only on 55 scan_en pins at 1.522 ns of slew | setup +0.202 ns, hold +0.043 ns, 34.7 mW | `lane_branch_pass`, `lane_margin_pass`, `lane_cluster_pass` |
+| Lane pins and tree | signal pins on the north edge in R0, scan at its east end, clk_pix at the middle of the east edge; five cells from the pin to every flop, gates cloned to clusters of seven, feeds, middle buffers, branches and leaves sized towards the latest feed within slew guards | routed 1.987 to 2.370 ns at ss (spread 0.382 ns against 0.3), every clock pin within 150 ps at tt (131 ps) | `lane_tree_stage`, `lane_branch_pass`, `lane_tree_balance` |
+| Lane sign-off | whole run with `--record`: **SIGNOFF PASS**, 28 checks, on the lane of commit cf3348b, and before it on those of commits 8991847 and 56fd138; the first routing failed only on 55 scan_en pins at 1.522 ns of slew | setup +0.156 ns, hold +0.050 ns, 34.6 mW | `lane_tree_balance`, `lane_branch_pass`, `lane_margin_pass`, `lane_cluster_pass` |
 | Top floorplan | lanes in a 2 x 2 cluster (R0, MY, MX, R180) with 29.9 and 27.2 um channels, 40 um east and 17 um south of the PLL's halo; SRAM rows south of it; the north lanes' scan_out under the vertical channel; every floorplan and scan check passes on the placed top | | `top_tree_gate` |
 | Unit fence | one fence for the binner and command processor by the tile-list SRAM, tried and not adopted | total setup -1,389 ns against -130 ns | `top_unit_fence` |
-| Top clock tree | lane trunk to four equal arms at the cluster's centre, register trunk down the west strip and along the spine, root delay after the clk_pix_out branch | lane pins within 4 ps before balancing; sinks 6.193 to 6.660 ns, skew 0.467 ns, clk_pix_out 1.159 ns; the top's farthest registers and SRAMs about 6 ns from the PLL | `top_gate_branch` |
-| Tree-stage gate | **failed** three times; last: latest sink 6.660 ns against 5.3 ns, earliest 6.193 ns, skew 0.467 ns, lane pins 0.005 ns apart, 96 clock pins over 150 ps at tt, all in the top's pclk tree | | `top_tree_gate`, `top_gate_rerun`, `top_gate_branch` |
+| Top clock tree | mux2_8 at the root; lane trunk to four equal arms at the cluster's centre; register trunk down the west strip and along the spine, each node's wire carrying only through buffers and one head for the branch buffers; leaf buffers and cloned clock gates as in the lane under taps of ten leaves; a pclk tree of the same kind; the tree builder no longer run | latest group 5.08 ns before any delay cell (6.45 ns before); sinks 4.854 to 5.352 ns, skew 0.498 ns, lane pins 0.017 ns apart at 2.95 ns, clk_pix_out 1.162 ns, every clock pin within 150 ps at tt | `top_gate_leaves`, `top_gate_pclk`, `top_gate_arms` |
+| Tree-stage gate | **failed** six times; last: latest sink 5.352 ns (a lane) against 5.3 ns, earliest 4.854 ns (a top register) against 4.9 ns; the lanes' spread of 0.382 ns leaves them 17 ps of play in the 0.4 ns window, and the top reaches the lane pins at 2.95 ns against the plan's 1.9 ns | | `top_tree_gate`, `top_gate_rerun`, `top_gate_branch`, `top_gate_leaves`, `top_gate_pclk`, `top_gate_arms` |
 | Top route, ECO, sign-off, release 1.1 | not run, since the gate failed | | |
 
 Also on main and not yet run on a routed top: each ECO pass extracts its
@@ -171,14 +173,16 @@ Open:
 - The clock insertion budget (R11): three designed attempts of release
   1.0 (stock tree, planned lane tree, cloned lane gates) missed it; the
   best figures are in Table 1. Release 1.1's cluster and trees were built
-  to the top's tree stage on main, where the latest sink stood at 6.660 ns
-  against 5.3 ns (`runs/top_tree_gate.rst`). It stays open with the own
+  to the top's tree stage on main, where the sinks stand at 4.854 to
+  5.352 ns against the tree-stage window of 4.9 to 5.3 ns, with 0.498 ns
+  of skew (`runs/top_gate_leaves.rst`). It stays open with the own
   check's figures in `signoff/pending`.
 - Release 1.1: on main, `make final` builds the lane to GDS and stops the
   top at its tree-stage gate (stage `top-tree-gate`), which fails, so
   `make signoff` and `make handoff` cannot complete on main. The lane's
-  spread (0.456 ns against 0.3 ns with its branches at full size) and the
-  top's clock (Table 2) are the next work.
+  spread (0.382 ns against 0.3 ns), the top's share to the lane pins
+  (2.95 ns against 1.9 ns) and the taps whose leaves spread over up to
+  0.22 ns are the next work (`runs/top_gate_leaves.rst`, section 5).
 - Mutant survivors: top 4, 8 and 22, lane 0 and 14, each argued in
   `runs/mutants.rst`.
 
@@ -187,15 +191,21 @@ Open:
 - Release 1.0's clock insertion budget cannot be met with its floorplan
   and lane: the farthest lane pin is 5 mm of route from the PLL (3.3 to
   3.4 ns at ss through the trunk) and its lane tree takes 3.4 to 3.8 ns.
-  Release 1.1's cluster brings the lanes to about 4.4 ns, but its top
-  reaches its farthest registers and SRAMs after about 6 ns at ss
-  (`runs/top_tree_gate.rst`).
-- The lane's tree spreads its flops over 0.456 ns against 0.3 ns with its
-  branch buffers at full size (0.372 ns with them sized, which left 489
-  gate clock pins over 150 ps at tt): its early tail is clusters of one to
-  three registers on the smallest gate, its late tail the branches under
-  the latest middle buffers (`runs/lane_tree_stage.rst`,
-  `runs/lane_branch_pass.rst`).
+  Release 1.1's cluster brings the lanes' flops to about 4.35 ns before
+  any delay cell, and the top's farthest registers, by the south-east
+  SRAMs about 6.3 mm of route from the PLL, to about 5.1 ns (6.45 ns with
+  the tree builder below the taps), so the lanes are delayed at their pins
+  and the top's share to them reads 2.95 ns against the plan's 1.9 ns
+  (`runs/top_gate_leaves.rst`).
+- The lane's tree spreads its flops over 0.382 ns against 0.3 ns (run
+  `lane_tree_balance`; 0.456 ns with its branches kept at clkbuf_16, and
+  0.372 ns with them sized without a slew guard, which left 489 gate clock
+  pins over 150 ps at tt): its early tail is leaves and gates of one to
+  three registers at the smallest size that the 0.18 ns slew guard allows,
+  under branches that drive gates too, its late tail sdlclkp_4 gates of
+  six to eight registers behind clkbuf_16 at every level
+  (`runs/lane_tree_balance.rst`). The top's tree-stage window of 0.4 ns
+  then holds the lanes only with their pins within 17 ps of one arrival.
 - The top's units are placed without regions. Fences along the data flow
   made the die slower (`runs/top_unit_regions.rst`), and so did one fence
   for the binner and command processor on the cluster floorplan
