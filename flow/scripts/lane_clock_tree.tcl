@@ -34,6 +34,16 @@ set cluster_span   100.0
 set smallest_cluster 4
 set branch_fanout  10
 set middle_fanout  8
+# An eighth whose sixteenths need more than feed_middles middle buffers
+# gets a feed for each sixteenth: the south-west eighth's feed drove six
+# and took 0.59 ns to its middles' inputs, against 0.45 to 0.55 ns for the
+# others (trial on the lane's placement of commit cf3348b). Gate clusters
+# of at most light_size registers take 0.05 to 0.1 ns less than those of
+# six or seven, so where a sixteenth has at least light_least of each kind
+# they get branches of their own, which the balance can make slower.
+set feed_middles   4
+set light_size     3
+set light_least    3
 
 # ------------------------------------------------------------------------------
 # Sinks
@@ -130,9 +140,10 @@ set root [::ctree_cell $root_cell clk_pix_root $root_x $pin_y]
 # Feeds, middle buffers and branches
 # ------------------------------------------------------------------------------
 
-# The eight feeds stand together at the middle of the core, which evens
-# their wires to the eighths (340 to 570 um, against 340 to 1,030 um from
-# the pin). An eighth is two sixteenths side by side. In each sixteenth a
+# The feeds stand together at the middle of the core, which evens their
+# wires to the eighths (340 to 570 um, against 340 to 1,030 um from the
+# pin). An eighth is two sixteenths side by side, and a crowded one gets a
+# feed for each sixteenth (feed_middles). In each sixteenth a
 # branch buffer drives at most branch_fanout leaf drivers and a middle
 # buffer at most middle_fanout branches, so a crowded sixteenth gets more
 # of both, each at the middle of what it drives.
@@ -158,40 +169,85 @@ set by_square {}
 foreach leaf $leaves {
   dict lappend by_square [lindex $leaf 0] $leaf
 }
-set feed_index 0
+# Middle buffers that a sixteenth needs
+proc ::lane_tree_middles {leaves branch_fanout middle_fanout} {
+  set branches [expr {([llength $leaves] + $branch_fanout - 1) / $branch_fanout}]
+  return [expr {($branches + $middle_fanout - 1) / $middle_fanout}]
+}
+
+set feed_plan {}
 foreach column {0 1} {
   foreach row {0 1 2 3} {
-    set feed_net [::ctree_net clk_pix_f${column}${row}]
-    set feed [::ctree_cell $feed_cell clk_pix_f${column}${row} [expr {$core_x0 + $core_w / 2.0}] \
-                [expr {$core_y0 + $core_h / 2.0 + 3 * ($feed_index - 3.5)}]]
-    [$feed findITerm A] connect $root_net
-    [$feed findITerm X] connect $feed_net
-    incr feed_index
-
+    set squares {}
+    set middles 0
     foreach square_column [list [expr {2 * $column}] [expr {2 * $column + 1}]] {
       set square [list $square_column $row]
-      if {![dict exists $by_square $square]} {
-        continue
+      if {[dict exists $by_square $square]} {
+        lappend squares $square
+        incr middles [::lane_tree_middles [dict get $by_square $square] $branch_fanout $middle_fanout]
       }
-      set placed {}
-      foreach leaf [dict get $by_square $square] {
-        lappend placed [list $leaf {*}[::ctree_mean [lindex $leaf 3]]]
+    }
+    if {$middles > $feed_middles} {
+      set shares [lmap square $squares { list $square }]
+    } else {
+      set shares [list $squares]
+    }
+    set part 0
+    foreach share $shares {
+      set suffix [expr {[llength $shares] > 1 ? "_$part" : ""}]
+      lappend feed_plan [list clk_pix_f${column}${row}$suffix $share]
+      incr part
+    }
+  }
+}
+set feed_index 0
+set feed_total [llength $feed_plan]
+foreach plan $feed_plan {
+  lassign $plan feed_name share
+  set feed_net [::ctree_net $feed_name]
+  set feed [::ctree_cell $feed_cell $feed_name [expr {$core_x0 + $core_w / 2.0}] \
+              [expr {$core_y0 + $core_h / 2.0 + 3 * ($feed_index - ($feed_total - 1) / 2.0)}]]
+  [$feed findITerm A] connect $root_net
+  [$feed findITerm X] connect $feed_net
+  incr feed_index
+
+  foreach square $share {
+    lassign $square square_column row
+    set placed {}
+    foreach leaf [dict get $by_square $square] {
+      lappend placed [list $leaf {*}[::ctree_mean [lindex $leaf 3]]]
+    }
+    set light {}
+    set heavy {}
+    foreach entry $placed {
+      set leaf [lindex $entry 0]
+      if {[lindex $leaf 1] eq "gate" && [llength [lindex $leaf 3]] <= $light_size} {
+        lappend light $entry
+      } else {
+        lappend heavy $entry
       }
-      set count [expr {([llength $placed] + $branch_fanout - 1) / $branch_fanout}]
-      set branches {}
-      foreach share [::ctree_bisect $placed $count] {
-        lappend branches [list $share {*}[::ctree_mean $share]]
+    }
+    if {[llength $light] < $light_least || [llength $heavy] < $light_least} {
+      set kinds [list $placed]
+    } else {
+      set kinds [list $light $heavy]
+    }
+    set branches {}
+    foreach kind $kinds {
+      set count [expr {([llength $kind] + $branch_fanout - 1) / $branch_fanout}]
+      foreach share_b [::ctree_bisect $kind $count] {
+        lappend branches [list $share_b {*}[::ctree_mean $share_b]]
       }
-      set index 0
-      foreach entry [::lane_tree_drivers $middle_cell clk_pix_m${square_column}${row} $feed_net \
-                       $branches $middle_fanout] {
-        lassign $entry middle_net share
-        foreach branch [::lane_tree_drivers $branch_cell clk_pix_b${square_column}${row}_$index \
-                          $middle_net $share $branch_fanout] {
-          lappend branch_nets [lrange $branch 0 1]
-        }
-        incr index
+    }
+    set index 0
+    foreach entry [::lane_tree_drivers $middle_cell clk_pix_m${square_column}${row} $feed_net \
+                     $branches $middle_fanout] {
+      lassign $entry middle_net share_m
+      foreach branch [::lane_tree_drivers $branch_cell clk_pix_b${square_column}${row}_$index \
+                        $middle_net $share_m $branch_fanout] {
+        lappend branch_nets [lrange $branch 0 1]
       }
+      incr index
     }
   }
 }
@@ -251,7 +307,7 @@ foreach iterm [$clock_net getITerms] {
     utl::error FLW 953 "[[$iterm getInst] getName] is still on clk_pix"
   }
 }
-utl::info FLW 954 "clk_pix tree: root, 8 feeds,\
+utl::info FLW 954 "clk_pix tree: root, $feed_total feeds,\
   [llength [lsort -unique [lmap entry $branch_nets { lindex $entry 0 }]]] branch buffers,\
   $leaf_index leaf buffers, [llength $gates] clock gates and $clones clones"
 
@@ -351,7 +407,10 @@ proc ::lane_tree_load_slew {name} {
 # 159 ps at tt on the routed lane (run lane_tree_stage), against the
 # limit of 150 ps. Feeds and middle buffers, which drive buffer inputs,
 # stop at 0.30 ns. A cell that overshoots is taken back a size and left
-# there.
+# there. Branches and leaf drivers may go on from clkbuf_2 to
+# clkdlybuf4s18_2 and clkdlybuf4s15_2, which at ss add 0.14 to 0.17 ns
+# with the slew of clkbuf_2 (Liberty tables, 0.015 pF), where clkbuf_1
+# breaks the guard.
 proc ::lane_tree_balance {} {
   set buffers {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
                sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1
@@ -360,18 +419,21 @@ proc ::lane_tree_balance {} {
   set levels [list \
     5 [concat [lrange $buffers 0 4] sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2] \
     4 [lrange $buffers 0 2] \
-    3 [lrange $buffers 0 2] \
-    2 [concat $buffers $gates]]
+    3 [concat [lrange $buffers 0 3] sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_2] \
+    2 [concat [lrange $buffers 0 3] sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_2 \
+         [lrange $buffers 4 end] $gates]]
+  lappend buffers sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_2
   set tolerance  0.03
   # Feeds and middle buffers drive buffer inputs, branches and leaf
   # drivers drive clock pins
   set slew_limits {5 0.30 4 0.30 3 0.18 2 0.18}
-  set passes     6
+  set passes     8
   set block [ord::get_db_block]
   set db    [ord::get_db]
 
   set arrivals [::lane_tree_arrivals]
   set target [tcl::mathfunc::max {*}[lmap entry [dict values [::lane_tree_means $arrivals 5]] { lindex $entry 0 }]]
+  utl::info FLW 984 [format "Balance target, the latest feed mean: %.3f ns" $target]
   foreach {level ladder} $levels {
     set frozen {}
     for {set pass 1} {$pass <= $passes} {incr pass} {
@@ -466,7 +528,118 @@ proc ::lane_tree_report {path {arrivals {}}} {
   utl::info FLW 957 $line
 }
 
-set ::lane_tree_arrivals [::lane_tree_balance]
+# The levels bring each cell's mean to the target, which leaves the
+# extremes to cells that no size can move further (gates of six or seven
+# registers at sdlclkp_4 late, small clusters at the guard's smallest size
+# early; 0.306 ns at ss in a trial on the lane's placement of commit
+# cf3348b). Then each round, for every sink within 15 ps of the latest,
+# the nearest tree cell above it that can be made larger is, buf_16 above
+# clkbuf_16 included, and for every sink within 15 ps of the earliest the
+# nearest that can be made smaller. A change that brings a sink below the
+# cell to the other extreme, or a slew over its guard, is taken back, and
+# the cell is not moved that way again for the next four rounds. In the
+# same trial the spread fell to 0.255 ns.
+proc ::lane_tree_band {arrivals} {
+  set buffers {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+               sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkdlybuf4s15_1
+               sky130_fd_sc_hd__clkdlybuf4s25_1}
+  set gates   {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+  set ladders [dict create \
+    5 [concat sky130_fd_sc_hd__buf_16 [lrange $buffers 0 4] sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2] \
+    4 [concat sky130_fd_sc_hd__buf_16 [lrange $buffers 0 2]] \
+    3 [concat sky130_fd_sc_hd__buf_16 [lrange $buffers 0 3] sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_2] \
+    2 [concat [lrange $buffers 0 3] sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s15_2 \
+         [lrange $buffers 4 end]]]
+  set gate_ladder $gates
+  set slew_limits {5 0.30 4 0.30 3 0.18 2 0.18}
+  set margin 0.015
+  set block [ord::get_db_block]
+  set db    [ord::get_db]
+  set blocked {}
+  for {set round 0} {$round < 16} {incr round} {
+    if {$round % 5 == 4} {
+      set blocked {}
+    }
+    set times [lmap chain [dict values $arrivals] { lindex $chain 0 }]
+    set low  [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    utl::info FLW 977 [format "Extremes round %d: %.3f to %.3f ns, spread %.3f" $round $low $high [expr {$high - $low}]]
+    set moves {}
+    dict for {pin chain} $arrivals {
+      set time [lindex $chain 0]
+      if {$time > $high - $margin} {
+        set step -1
+      } elseif {$time < $low + $margin} {
+        set step 1
+      } else {
+        continue
+      }
+      foreach level {2 3 4 5} {
+        set name [lindex $chain $level]
+        if {[dict exists $moves $name] || [dict exists $blocked "$name $step"]} {
+          if {[dict exists $moves $name]} { break }
+          continue
+        }
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set ladder [expr {$master in $gates ? $gate_ladder : [dict get $ladders $level]}]
+        set index [lsearch -exact $ladder $master]
+        set next [expr {$index + $step}]
+        if {$index < 0 || $next < 0 || $next >= [llength $ladder]} {
+          continue
+        }
+        dict set moves $name [list $step $master [lindex $ladder $next] $level]
+        break
+      }
+    }
+    if {![dict size $moves]} {
+      break
+    }
+    dict for {name move} $moves {
+      [$block findInst $name] swapMaster [$db findMaster [lindex $move 2]]
+    }
+    set after [::lane_tree_arrivals]
+    set times [lmap chain [dict values $after] { lindex $chain 0 }]
+    set new_low  [tcl::mathfunc::min {*}$times]
+    set new_high [tcl::mathfunc::max {*}$times]
+    # Per moved cell, the extremes below it now
+    set below {}
+    dict for {pin chain} $after {
+      foreach level {2 3 4 5} {
+        set name [lindex $chain $level]
+        if {[dict exists $moves $name]} {
+          set time [lindex $chain 0]
+          if {[dict exists $below $name]} {
+            lassign [dict get $below $name] a b
+            dict set below $name [list [expr {min($a, $time)}] [expr {max($b, $time)}]]
+          } else {
+            dict set below $name [list $time $time]
+          }
+        }
+      }
+    }
+    set undone 0
+    dict for {name move} $moves {
+      lassign $move step master - level
+      lassign [dict get $below $name] a b
+      set bad 0
+      if {$step > 0 && ($b > $high - $margin || [::lane_tree_load_slew $name] > [dict get $slew_limits $level])} {
+        set bad 1
+      } elseif {$step < 0 && $a < $low + $margin} {
+        set bad 1
+      }
+      if {$bad} {
+        [$block findInst $name] swapMaster [$db findMaster $master]
+        dict set blocked "$name $step" 1
+        incr undone
+      }
+    }
+    set arrivals [expr {$undone ? [::lane_tree_arrivals] : $after}]
+  }
+  return $arrivals
+}
+
+set ::lane_tree_arrivals [::lane_tree_band [::lane_tree_balance]]
 
 # Handed any of these nets, the builder buffers it again, so the flow's call
 # to it is replaced for this stage.

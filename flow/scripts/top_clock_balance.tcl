@@ -170,14 +170,21 @@ proc ::balance_ranges {groups lane_insertion} {
 # lane's arm, held by the lane pin's guard, drives a delay cell once one
 # is in (with the guard of the lane pin kept, the lanes stayed 0.1 ns
 # short in run top_gate_pclk, and with 0.30 ns one of four did).
-# A group that overshoots takes its driver a size back. A group whose
-# driver cannot be made smaller swaps its last delay cell for the version
-# of single drive, 0.06 to 0.11 ns slower beside its pin. The
-# smallest delay cell adds about 0.3 ns at ss, which alone left groups up
-# to 0.38 ns late or early (trial on the placement of run top_gate_branch).
-set ::balance_ladder {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
-                      sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
+# A group that overshoots takes its driver a size back. The ladder of
+# drivers runs through buf_12, buf_8 and buf_6 between the clkbuf sizes,
+# since a step from clkbuf_16 to clkbuf_8 moved a tap by 0.1 to 0.2 ns and
+# was taken back. The smallest delay cell adds about 0.3 ns at ss, which
+# alone left groups up to 0.38 ns late or early (trial on the placement of
+# run top_gate_branch); with single-drive swaps of the last delay cell as
+# the finest step, taps stayed up to 0.16 ns early (run top_gate_arms), so
+# the finest steps now choose the masters of a group's last two delay
+# cells together (below). Each lane pin is held within 8 ps of its
+# target, since the lanes' own spread leaves them little of the window.
+set ::balance_ladder {sky130_fd_sc_hd__buf_16 sky130_fd_sc_hd__buf_12 sky130_fd_sc_hd__buf_8
+                      sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__buf_6 sky130_fd_sc_hd__clkbuf_8
+                      sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2}
 set tolerance 0.03
+set lane_tolerance 0.008
 
 # The cell that each group sizes
 set drivers {}
@@ -298,14 +305,6 @@ set target [expr {max($clock_target, $latest_middle)}]
 set cells  {}
 set sized  {}
 set frozen {}
-set weakened {}
-set ::balance_weaker {
-  sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s50_1
-  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s25_1
-  sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s18_1
-  sky130_fd_sc_hd__clkbuf_2        sky130_fd_sc_hd__clkbuf_1
-  sky130_fd_sc_hd__buf_16          sky130_fd_sc_hd__buf_4
-}
 set added  0
 # Delay cells, then sizes, three times over: a group that its smallest
 # driver left short takes another cell. insert_buffer stops with EST-0104
@@ -346,21 +345,6 @@ for {set pass 0} {$pass < 3} {incr pass} {
       } elseif { $missing > $tolerance && ![dict exists $frozen $name] && [::balance_size $driver 1] } {
         dict incr sized $name
         incr changed
-      } elseif { $missing > $tolerance && ![dict exists $weakened $name] && [dict exists $cells $name] } {
-        # A driver that cannot be made smaller leaves the last delay cell,
-        # beside the entry pin, to be swapped for its single-drive version
-        set last [[ord::get_db_block] findInst [lindex [dict get $cells $name] end]]
-        set master [[$last getMaster] getName]
-        if { [dict exists $::balance_weaker $master] } {
-          $last swapMaster [[ord::get_db] findMaster [dict get $::balance_weaker $master]]
-          dict set weakened $name $master
-          incr changed
-        }
-      } elseif { $missing < -$tolerance && [dict exists $weakened $name] && [dict get $weakened $name] ne "" } {
-        set last [[ord::get_db_block] findInst [lindex [dict get $cells $name] end]]
-        $last swapMaster [[ord::get_db] findMaster [dict get $weakened $name]]
-        dict set weakened $name ""
-        incr changed
       }
     }
     if { $changed == 0 } {
@@ -370,6 +354,129 @@ for {set pass 0} {$pass < 3} {incr pass} {
     set ranges [::balance_ranges $groups $lane_insertion]
   }
 }
+
+# Finest steps: a group still off its target by more than the tolerance
+# takes for its last two delay cells the pair of masters whose delays add
+# up nearest to theirs and what is missing, by the delays below (ns at ss,
+# 0.2 ns of slew into a buffer input, from the Liberty tables), and the
+# group is timed again. A group short of its target by more than its
+# cells can give takes a buf_16 beside its entry pin first (insert_buffer
+# stops once a cell has been swapped since the last estimate).
+set ::balance_delays {
+  sky130_fd_sc_hd__buf_16 0.212 sky130_fd_sc_hd__clkbuf_2 0.248 sky130_fd_sc_hd__clkbuf_4 0.285
+  sky130_fd_sc_hd__clkdlybuf4s18_2 0.397 sky130_fd_sc_hd__clkdlybuf4s15_2 0.420
+  sky130_fd_sc_hd__clkdlybuf4s18_1 0.437 sky130_fd_sc_hd__clkdlybuf4s25_2 0.546
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.556 sky130_fd_sc_hd__clkdlybuf4s50_1 0.887
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.943
+}
+set ::balance_longest [tcl::mathfunc::max {*}[dict values $::balance_delays]]
+set swaps 0
+set fine_added {}
+set short {}
+for {set round 0} {$round < 8} {incr round} {
+  foreach name $short {
+    set entry [lindex [lsearch -inline -index 0 $groups $name] 1]
+    set buffer [::balance_insert $entry sky130_fd_sc_hd__buf_16 clk_pix_delay_$added]
+    dict lappend cells $name [get_full_name $buffer]
+    dict incr fine_added $name
+    incr added
+  }
+  set inserted [llength $short]
+  set short {}
+  set changed 0
+  foreach group $groups {
+    lassign $group name entry
+    if { ![dict exists $cells $name] } {
+      continue
+    }
+    lassign [dict get $ranges $name] low high
+    set missing [expr {$target - ($low + $high) / 2.0}]
+    set allowed [expr {[string match *clk_pix $name] ? $lane_tolerance : $tolerance}]
+    if { abs($missing) <= $allowed } {
+      continue
+    }
+    set chosen [lrange [dict get $cells $name] end-1 end]
+    set insts {}
+    set now 0.0
+    set known 1
+    foreach cell_name $chosen {
+      set inst [$block findInst $cell_name]
+      set master [[$inst getMaster] getName]
+      if { ![dict exists $::balance_delays $master] } {
+        set known 0
+        break
+      }
+      lappend insts $inst
+      set now [expr {$now + [dict get $::balance_delays $master]}]
+    }
+    if { !$known } {
+      continue
+    }
+    set wanted [expr {$now + $missing}]
+    if { $wanted > [llength $insts] * $::balance_longest + $tolerance
+         && (![dict exists $fine_added $name] || [dict get $fine_added $name] < 2) } {
+      lappend short $name
+      continue
+    }
+    set best ""
+    set best_off 1e9
+    if { [llength $insts] == 1 } {
+      foreach {master delay} $::balance_delays {
+        set off [expr {abs($delay - $wanted)}]
+        if { $off < $best_off } {
+          set best [list $master]
+          set best_off $off
+        }
+      }
+      # No single cell comes near, and a pair can: a buf_16 joins it
+      if { $best_off > $tolerance && $wanted >= 2 * [dict get $::balance_delays sky130_fd_sc_hd__buf_16]
+           && (![dict exists $fine_added $name] || [dict get $fine_added $name] < 2) } {
+        lappend short $name
+        continue
+      }
+    } else {
+      foreach {first first_delay} $::balance_delays {
+        foreach {second second_delay} $::balance_delays {
+          set off [expr {abs($first_delay + $second_delay - $wanted)}]
+          if { $off < $best_off } {
+            set best [list $first $second]
+            set best_off $off
+          }
+        }
+      }
+    }
+    foreach inst $insts master $best {
+      if { [[$inst getMaster] getName] ne $master } {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        incr swaps
+        incr changed
+      }
+    }
+  }
+  if { !$changed && ![llength $short] && !$inserted } {
+    break
+  }
+  estimate_parasitics -placement
+  set ranges [::balance_ranges $groups $lane_insertion]
+}
+foreach group $groups {
+  lassign $group name entry
+  lassign [dict get $ranges $name] low high
+  set missing [expr {$target - ($low + $high) / 2.0}]
+  if { abs($missing) > $tolerance } {
+    set masters {}
+    if { [dict exists $cells $name] } {
+      foreach cell_name [dict get $cells $name] {
+        lappend masters [string map {sky130_fd_sc_hd__ {}} [[[$block findInst $cell_name] getMaster] getName]]
+      }
+    }
+    utl::info FLW 976 [format "  %s %.3f ns off its target, driver %s, delay cells %s" $name [expr {-$missing}] \
+      [string map {sky130_fd_sc_hd__ {}} [[[dict get $drivers $name] getMaster] getName]] $masters]
+  }
+}
+lassign [::balance_extent $ranges] low high
+utl::info FLW 975 [format "clk_pix taps: %d delay cell swaps for the finest steps, sinks at %.3f to %.3f ns at slow" \
+  $swaps $low $high]
 
 lassign [::balance_extent $ranges] low high
 set kept_cells [tcl::mathop::+ 0 {*}[lmap names [dict values $cells] { llength $names }]]
