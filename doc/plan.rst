@@ -201,7 +201,7 @@ budgets that they rest on.
    Insertion, PLL pin to every flop and SRAM clock pin      4.8 to 5.5 ns
    Skew over the same pins                                  at most 0.7 ns
    clk_pix_out arrival                                      at most 1.2 ns
-   Top insertion, PLL pin to each lane clock pin            at most 1.9 ns, the root delay not
+   Top insertion, PLL pin to each lane clock pin            at most 3.0 ns, the root delay not
                                                             counted
    Lane clock pins against each other                       within 0.05 ns
    Lane insertion, clk_pix pin to every flop                at most 2.5 ns, through a clock gate
@@ -214,8 +214,13 @@ budgets that they rest on.
    =======================================================  ====================================
 
 The window of 4.8 to 5.5 ns is as wide as the required skew of 0.7 ns, and
-the root delay of section 8.1 places the whole tree in it. The top's 1.9 ns and
-the lane's 2.5 ns leave the tree at most 4.4 ns before that delay.
+the root delay of section 8.1 places the whole tree in it. The top's 3.0 ns and
+the lane's 2.5 ns add up to the window's top of 5.5 ns. The plan first gave
+the top 1.9 ns, so that the tree stood at most 4.4 ns before the root
+delay; that figure assumed the lanes to be the latest sinks, and as built
+the top's farthest registers come later than the lanes (section 8.1), so
+the lanes take delay at their pins and the budget is the window's top
+less the lane's share.
 
 The port budgets follow from the window. Every register at both levels is
 clocked 4.8 to 5.5 ns after the PLL pin, so a top register can launch up to
@@ -373,8 +378,9 @@ registers, by the south-east SRAMs about 6.3 mm of route from the PLL,
 are then reached at about 5.1 ns before any delay cell, later than the
 lanes' flops (about 4.35 ns), so no root delay is added and the lanes
 take their delay at their pins: the top then reaches the lane pins at
-about 2.95 ns, against the 1.9 ns of Table 6, which assumed the lanes to
-be the latest sinks.
+about 2.9 ns, against the 1.9 ns first planned, which assumed the lanes to
+be the latest sinks; Table 6 now gives the top 3.0 ns, the window's top
+less the lane's 2.5 ns.
 
 The root delay lifts the whole tree into the window of Table 6. It is
 common to every launch and capture, so it costs nothing on internal paths.

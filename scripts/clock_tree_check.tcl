@@ -24,13 +24,17 @@ set tree_stage [expr {[info exists ::env(FLAT_TREE_STAGE)] && $::env(FLAT_TREE_S
 # In ns at ss_100C_1v60 with the late derate, and pin_slew at tt_025C_1v80.
 # Release 1.0's skew grew by 0.49 ns from its tree stage to sign-off, so the
 # tree stage is judged against a narrower window (tree_earliest to
-# tree_latest).
+# tree_latest). The top's share to each lane pin is the window's top less
+# the lane's share (5.5 - 2.5 ns): the plan's first figure of 1.9 ns
+# assumed the lanes to be the latest sinks, and the top's farthest
+# registers, about 6.3 mm of route from the PLL, come later than the lanes
+# (the plan's section on the top clock tree, as built).
 set limits {
   latest           5.5
   earliest         4.8
   skew             0.7
   exit_arrival     1.2
-  top_to_lane      1.9
+  top_to_lane      3.0
   lane_pin_spread  0.05
   lane_insertion   2.5
   lane_spread      0.3

@@ -39,13 +39,12 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_clock_balance.tcl
 # lifts the whole tree with a root delay towards TOP_CLOCK_TARGET at ss,
 # and brings every group's middle to it (or to the latest group's middle,
 # where that is later). From the routed lane's pin with its slow SPEF, the
-# lane's 9,033 flops are clocked 1.987 to 2.370 ns later with the late
-# derate (run lane_tree_balance), and at the top, with the slew that the
-# lane pin sees there, 1.960 to 2.343 ns, 2.152 ns in the middle (run
-# top_gate_leaves). The target is the middle of the tree-stage window of
-# 4.9 to 5.3 ns, in which the lanes' flops then fit only with their pins
-# at 2.940 to 2.957 ns.
-export TOP_LANE_INSERTION = 2.15
+# lane's 9,033 flops are clocked 2.059 to 2.320 ns later with the late
+# derate, 2.190 ns in the middle (lane of commit 6760914). At the top the
+# lane pin's slew made the lanes of run lane_tree_balance 0.016 ns later
+# than alone (run top_gate_arms), so the middle counted here is 2.21 ns.
+# The target is the middle of the tree-stage window of 4.9 to 5.3 ns.
+export TOP_LANE_INSERTION = 2.21
 export TOP_CLOCK_TARGET   = 5.10
 
 # ------------------------------------------------------------------------------
