@@ -40,12 +40,14 @@ export POST_CTS_TCL = $(FLOW_DIR)/scripts/top_clock_balance.tcl
 # and brings every group's middle to it (or to the latest group's middle,
 # where that is later). From the routed lane's pin with its slow SPEF, the
 # lane's 9,033 flops are clocked 2.059 to 2.320 ns later with the late
-# derate, 2.190 ns in the middle (lane of commit 6760914). At the top the
-# lane pin's slew made the lanes of run lane_tree_balance 0.016 ns later
-# than alone (run top_gate_arms), so the middle counted here is 2.21 ns.
-# The target is the middle of the tree-stage window of 4.9 to 5.3 ns.
-export TOP_LANE_INSERTION = 2.21
-export TOP_CLOCK_TARGET   = 5.10
+# derate, 2.190 ns in the middle (lane of commit 6760914), and 2.032 to
+# 2.293 ns at the top with the slew that the lane pin sees there (run
+# top_gate_cluster), 2.17 ns in the middle. The target is 0.03 ns below the
+# middle of the tree-stage window of 4.9 to 5.3 ns: the check, in a session
+# of the slow corner alone, read the top's latest registers 0.075 ns and
+# its earliest 0.027 ns later than this balance did (run top_gate_cluster).
+export TOP_LANE_INSERTION = 2.17
+export TOP_CLOCK_TARGET   = 5.07
 
 # ------------------------------------------------------------------------------
 # Global route

@@ -373,7 +373,7 @@ set ::balance_longest [tcl::mathfunc::max {*}[dict values $::balance_delays]]
 set swaps 0
 set fine_added {}
 set short {}
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 16} {incr round} {
   foreach name $short {
     set entry [lindex [lsearch -inline -index 0 $groups $name] 1]
     set buffer [::balance_insert $entry sky130_fd_sc_hd__buf_16 clk_pix_delay_$added]
