@@ -385,7 +385,7 @@ again in that sum.
 Sections 8.1 to 8.4 describe the lane of release 1.0. Release 1.1, on the
 project's main line and not yet released, places the lanes in a 2 x 2
 cluster and changes the lane's pins, budgets and tree as Table 12a gives
-them. Its lane passes sign-off on its own (run lane_tree_balance, SIGNOFF
+them. Its lane passes sign-off on its own (run lane_tree_extremes, SIGNOFF
 PASS with 28 checks).
 
 .. table:: Table 12a Lane of release 1.1
@@ -407,11 +407,13 @@ PASS with 28 checks).
                                         0.3 setup)
    rst_n                                5.0 ns (0.7, 0.7, 3.6 top route)
    Lane share of the clock              2.5 ns from the pin, spread 0.3 ns
-   Measured, routed, ss, late derate    1.987 to 2.370 ns, spread 0.382 ns
-                                        (run lane_tree_balance); 1.960 to
-                                        2.343 ns with the slew that its pin
-                                        sees at the top (run top_gate_pclk)
-   Clock pin slew at tt                 131 ps, gates 113 ps
+   Measured, routed, ss, late derate    2.059 to 2.320 ns, spread 0.261 ns
+                                        (run lane_tree_extremes); 2.032 to
+                                        2.293 ns with the slew that its pin
+                                        sees at the top (run top_gate_pass)
+   Top share to the lane pin            3.0 ns budget; 2.902 to 2.916 ns at
+                                        the tree stage (run top_gate_pass)
+   Clock pin slew at tt                 140 ps, gates 122 ps
    ===================================  ===============================================
 
 9 Hand-off views

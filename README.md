@@ -35,9 +35,10 @@ floorplan (the plan's section on release 1.1): the lanes in a 2 x 2 cluster
 beside the PLL, the lane's signal pins on one edge and its clock pin facing
 the vertical channel, a lane clock tree of five cells, new lane port
 budgets from the window of 4.8 to 5.5 ns, and the top's trunks, leaves
-and pclk tree rebuilt for the cluster. Main is **not signed off**: its top has been built through its
-clock tree stage only, where the tree-stage gate failed, so it was not
-routed (Release 1.1 on main, below). The RTL is that of commit 24f8acb
+and pclk tree rebuilt for the cluster. Main is **not signed off**: its
+lane passes sign-off, and its top has passed the tree-stage gate (run
+`top_gate_pass`) but has not yet been routed, ECO'd and signed off
+(Release 1.1 on main, below). The RTL is that of commit 24f8acb
 throughout.
 
 The figures of release 1.0 come from runs `lane_resize_pass` and
@@ -90,21 +91,22 @@ the die, the SRAMs, the PLL's corner and halo, the VDDA straps and the top's
 port edges. Table 2 gives where each part stands on main. Its runs were
 made on this machine with `make`: the first from an empty `build/` with
 the flow files of commit 015a554, the later ones from the stages that each
-change reran. The lane figures come from commit cf3348b (run
-`lane_tree_balance`), the top's clock tree figures from commit 4ae8746
-(run `top_gate_arms`) on the placement of commit cf3348b; the top's
-floorplan is that of commit 7328541, which all of them keep.
+change reran. The lane figures come from commit 6760914 (run
+`lane_tree_extremes`), the top's clock tree figures from commit a852922
+(run `top_gate_pass`) on the top's placement of commit 6760914 (the
+lane's abstract of that commit); the top's floorplan script is that of
+commit 7328541, which all of them keep.
 
 | Part | State | Figures | Run |
 |---|---|---|---|
 | Plan and review (`doc/plan.rst`, `doc/design_review.rst`) | window 4.8 to 5.5 ns, Table 6 derived again, rows D1 to D5 with the runs that cover them | records in 3.2 ns, pix_ready 4.4 ns, outputs 4.0 ns, rst_n 5.0 ns | |
-| Lane pins and tree | signal pins on the north edge in R0, scan at its east end, clk_pix at the middle of the east edge; five cells from the pin to every flop, gates cloned to clusters of seven, feeds, middle buffers, branches and leaves sized towards the latest feed within slew guards | routed 1.987 to 2.370 ns at ss (spread 0.382 ns against 0.3), every clock pin within 150 ps at tt (131 ps) | `lane_tree_stage`, `lane_branch_pass`, `lane_tree_balance` |
-| Lane sign-off | whole run with `--record`: **SIGNOFF PASS**, 28 checks, on the lane of commit cf3348b, and before it on those of commits 8991847 and 56fd138; the first routing failed only on 55 scan_en pins at 1.522 ns of slew | setup +0.156 ns, hold +0.050 ns, 34.6 mW | `lane_tree_balance`, `lane_branch_pass`, `lane_margin_pass`, `lane_cluster_pass` |
+| Lane pins and tree | signal pins on the north edge in R0, scan at its east end, clk_pix at the middle of the east edge; five cells from the pin to every flop, gates cloned to clusters of seven, ten feeds (a crowded eighth gets one for each sixteenth), middle buffers, branches (small gate clusters on their own) and leaves sized towards the latest feed within slew guards, then the cells above the extreme sinks moved | routed 2.059 to 2.320 ns at ss (spread 0.261 ns against 0.3), every clock pin within 150 ps at tt (140 ps) | `lane_tree_stage`, `lane_branch_pass`, `lane_tree_balance`, `lane_tree_extremes` |
+| Lane sign-off | whole run with `--record`: **SIGNOFF PASS**, 28 checks, on the lane of commit 6760914, and before it on those of commits cf3348b, 8991847 and 56fd138; the first routing failed only on 55 scan_en pins at 1.522 ns of slew | setup +0.317 ns, hold +0.038 ns, 35.2 mW | `lane_tree_extremes`, `lane_tree_balance`, `lane_branch_pass`, `lane_margin_pass`, `lane_cluster_pass` |
 | Top floorplan | lanes in a 2 x 2 cluster (R0, MY, MX, R180) with 29.9 and 27.2 um channels, 40 um east and 17 um south of the PLL's halo; SRAM rows south of it; the north lanes' scan_out under the vertical channel; every floorplan and scan check passes on the placed top | | `top_tree_gate` |
 | Unit fence | one fence for the binner and command processor by the tile-list SRAM, tried and not adopted | total setup -1,389 ns against -130 ns | `top_unit_fence` |
-| Top clock tree | mux2_8 at the root; lane trunk to four equal arms at the cluster's centre; register trunk down the west strip and along the spine, each node's wire carrying only through buffers and one head for the branch buffers; leaf buffers and cloned clock gates as in the lane under taps of ten leaves; a pclk tree of the same kind; the tree builder no longer run | latest group 5.08 ns before any delay cell (6.45 ns before); sinks 4.854 to 5.352 ns, skew 0.498 ns, lane pins 0.017 ns apart at 2.95 ns, clk_pix_out 1.162 ns, every clock pin within 150 ps at tt | `top_gate_leaves`, `top_gate_pclk`, `top_gate_arms` |
-| Tree-stage gate | **failed** six times; last: latest sink 5.352 ns (a lane) against 5.3 ns, earliest 4.854 ns (a top register) against 4.9 ns; the lanes' spread of 0.382 ns leaves them 17 ps of play in the 0.4 ns window, and the top reaches the lane pins at 2.95 ns against the plan's 1.9 ns | | `top_tree_gate`, `top_gate_rerun`, `top_gate_branch`, `top_gate_leaves`, `top_gate_pclk`, `top_gate_arms` |
-| Top route, ECO, sign-off, release 1.1 | not run, since the gate failed | | |
+| Top clock tree | mux2_8 at the root; lane trunk to four equal arms at the cluster's centre; register trunk down the west strip and along the spine, each node's wire carrying only through buffers and one head for the branch buffers; leaf buffers and cloned clock gates as in the lane under taps of ten leaves; a pclk tree of the same kind; the tree builder no longer run; taps balanced by delay cells, driver sizes and the masters of their last two delay cells | latest group 5.08 ns before any delay cell (6.45 ns before); sinks 4.934 to 5.255 ns, skew 0.322 ns, lane pins 0.014 ns apart at 2.90 ns, clk_pix_out 1.162 ns, every clock pin within 150 ps at tt (140 ps) | `top_gate_leaves`, `top_gate_pclk`, `top_gate_arms`, `top_gate_pass` |
+| Tree-stage gate | **passed** on the eighth run (`runs/clock_tree_tree_stage.txt`); it failed seven times before, the last on the latest sink alone (5.347 ns) | sinks 4.934 to 5.255 ns against 4.9 to 5.3 ns | `top_tree_gate` to `top_gate_arms`, `top_gate_cluster`, `top_gate_pass` |
+| Top route, ECO, sign-off, release 1.1 | not yet run to completion | | |
 
 Also on main and not yet run on a routed top: each ECO pass extracts its
 routed result and fails where it is worse than its input
@@ -172,17 +174,14 @@ Open:
 
 - The clock insertion budget (R11): three designed attempts of release
   1.0 (stock tree, planned lane tree, cloned lane gates) missed it; the
-  best figures are in Table 1. Release 1.1's cluster and trees were built
-  to the top's tree stage on main, where the sinks stand at 4.854 to
-  5.352 ns against the tree-stage window of 4.9 to 5.3 ns, with 0.498 ns
-  of skew (`runs/top_gate_leaves.rst`). It stays open with the own
-  check's figures in `signoff/pending`.
-- Release 1.1: on main, `make final` builds the lane to GDS and stops the
-  top at its tree-stage gate (stage `top-tree-gate`), which fails, so
-  `make signoff` and `make handoff` cannot complete on main. The lane's
-  spread (0.382 ns against 0.3 ns), the top's share to the lane pins
-  (2.95 ns against 1.9 ns) and the taps whose leaves spread over up to
-  0.22 ns are the next work (`runs/top_gate_leaves.rst`, section 5).
+  best figures are in Table 1. Release 1.1's cluster and trees pass the
+  top's tree-stage gate on main: sinks at 4.934 to 5.255 ns against the
+  tree-stage window of 4.9 to 5.3 ns, 0.322 ns of skew, on placement
+  estimates (`runs/top_gate_pass.rst`). It stays open, with release
+  1.0's figures in `signoff/pending`, until the routed top is signed off.
+- Release 1.1: the top's route, its ECO passes, the finish stage, the
+  top's sign-off, flat timing, the hand-off and the release from an empty
+  `build/` have not been run to completion on main.
 - Mutant survivors: top 4, 8 and 22, lane 0 and 14, each argued in
   `runs/mutants.rst`.
 
@@ -195,17 +194,20 @@ Open:
   any delay cell, and the top's farthest registers, by the south-east
   SRAMs about 6.3 mm of route from the PLL, to about 5.1 ns (6.45 ns with
   the tree builder below the taps), so the lanes are delayed at their pins
-  and the top's share to them reads 2.95 ns against the plan's 1.9 ns
-  (`runs/top_gate_leaves.rst`).
-- The lane's tree spreads its flops over 0.382 ns against 0.3 ns (run
-  `lane_tree_balance`; 0.456 ns with its branches kept at clkbuf_16, and
-  0.372 ns with them sized without a slew guard, which left 489 gate clock
-  pins over 150 ps at tt): its early tail is leaves and gates of one to
-  three registers at the smallest size that the 0.18 ns slew guard allows,
-  under branches that drive gates too, its late tail sdlclkp_4 gates of
-  six to eight registers behind clkbuf_16 at every level
-  (`runs/lane_tree_balance.rst`). The top's tree-stage window of 0.4 ns
-  then holds the lanes only with their pins within 17 ps of one arrival.
+  and the top reaches them at about 2.9 ns. The plan's first budget of
+  1.9 ns for that share assumed the lanes to be the latest sinks; it is
+  now the window's top less the lane's share, 3.0 ns
+  (`runs/top_gate_pass.rst`).
+- The top's clock balance estimates with both corners loaded and reads
+  the top's latest registers about 0.075 ns earlier than the clock-tree
+  check, which loads the slow corner alone; its target is set 0.03 ns
+  below the window's middle for it, and eleven taps end 0.04 to 0.115 ns
+  off their target (run `top_gate_pass`).
+- The lane's tree still spreads its flops over 0.261 ns (run
+  `lane_tree_extremes`); its extremes are set by cells that no size can
+  move within the slew guards: sdlclkp_4 gates of six or seven registers
+  behind buf_16 or clkbuf_16 at every level late, and small clusters at
+  the guard's smallest size early (`runs/lane_tree_extremes.rst`).
 - The top's units are placed without regions. Fences along the data flow
   made the die slower (`runs/top_unit_regions.rst`), and so did one fence
   for the binner and command processor on the cluster floorplan
