@@ -186,9 +186,12 @@ cover them has been made yet, so their coverage is planned.
 The clock-tree check at the tree stage has since run on main (runs
 top_tree_gate to top_gate_arms, ``runs/top_gate_leaves.rst``). Its slew
 row of D5 failed on 96 and 88 pclk clock pins and on the PLL's ref_clk
-pin, and passes in run top_gate_arms; its window of D1 still fails
-(sinks at 4.854 to 5.352 ns), so the top has not been routed and the
-rows above stay planned.
+pin, and passes from run top_gate_arms on. Its window of D1 failed
+until the lane's spread fell to 0.261 ns (run lane_tree_extremes) and
+passed in run top_gate_pass (sinks at 4.934 to 5.255 ns,
+``runs/top_gate_pass.rst``), with the top's share to the lane pins
+budgeted at 3.0 ns in place of the 1.9 ns first planned. The top's
+routing has not yet been completed, so the rows above stay planned.
 
 The same review found sound the 206 lane signal pins on one 920 um edge, the
 fit of the cluster, the SRAM rows and the top logic in the die at 44.5%, the

@@ -398,6 +398,13 @@ them a clock gate where the flops are gated. At about 0.45 ns a stage at ss
 it takes 1.9 to 2.4 ns, within the lane's 2.5 ns. The release 1.0 tree was
 eight cells deep and took 3.43 to 3.77 ns (run top_eco5_pass).
 
+As built on main (``flow/scripts/lane_clock_tree.tcl``, run
+lane_tree_extremes), every flop is five cells from the pin: the root, one
+of ten feeds at the core's middle (a crowded eighth has one for each of
+its sixteenths), a middle buffer, a branch (gate clusters of at most three
+registers on branches of their own) and a leaf buffer or cloned gate. The
+routed lane takes 2.059 to 2.320 ns, a spread of 0.261 ns.
+
 8.3 Tree-stage gate
 -------------------
 
