@@ -45,7 +45,11 @@ export SCAN_CHAINS         = 8
 # Placement
 # ------------------------------------------------------------------------------
 
-export PLACE_DENSITY        = 0.55
+# The top's cells take about 7% of the core outside the macros. At a target
+# density of 0.55 the placer packed the binner, dispatcher and broadcast
+# registers into the band under the lane cluster, and global routing
+# overflowed there (run top_route_cluster).
+export PLACE_DENSITY        = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/top_global_place.tcl
 
 # Timing-driven placement stopped the top with RSZ-2008 (wire step options

@@ -30,7 +30,7 @@ TOP_MARGIN_Y       = 4 * ROW_HEIGHT
 
 PLL_HALO           = 25.0
 SRAM_CHANNEL       = 100.0
-SRAM_ROW_CHANNEL   = 100.0
+SRAM_ROW_CHANNEL   = 60.0
 SRAM_TRACK_PITCH   = 6.9
 SRAM_TRACK_OFFSET  = 0.8
 LANE_GAP_MAX       = 30.0
@@ -45,7 +45,7 @@ MET5_STRAP_STEP    = 13.6
 PACKER_STRIP_MIN   = 60.0
 PACKER_DENSITY     = 0.5
 CLOCK_EXIT_OFFSET  = 20.0
-DISPATCH_BAND_MIN  = 60.0
+DISPATCH_BAND_MIN  = 100.0
 SOUTH_STRIP_MIN    = 40.0
 
 # ref_clk enters the west edge 10 um below the PLL's halo and runs east under
@@ -405,14 +405,20 @@ def top_floorplan(block, db):
             "clock_pin": [um(x + pin_x), um(y + pin_y)],
         })
 
-    # SRAM rows under the cluster
-    # The channel between the first two columns continues the cluster's
-    # vertical channel, so that the clock trunk and the north lanes' scan
-    # routes run straight on to the south edge. The north row stands as high
-    # as the band for the binner and dispatcher under the cluster allows.
+    # SRAM rows south of the cluster, flush with the east core edge
+    # Centred under the cluster's vertical channel, with a band of 63 um
+    # between the north row and the cluster, the top's first global route
+    # overflowed by some 39,000 tracks (run top_route_cluster): the
+    # binner, dispatcher and broadcast registers packed that band and the
+    # SRAM channels, and their routes spilled over the south-east lane and
+    # the SRAMs under it. Flush east, the rows leave the area under the
+    # south-west lane free from the south edge to the cluster, where the
+    # vertical channel, the clock trunk and the north lanes' scan routes run
+    # straight on south, and the band under the south-east lane is
+    # DISPATCH_BAND_MIN, the rows SRAM_ROW_CHANNEL apart.
     rows = sram_row_members(macros)
     columns = max(len(members) for members in rows.values())
-    row_x = centre[0] - SRAM_CHANNEL / 2 - sram_w
+    row_x = x1 - columns * sram_w - (columns - 1) * SRAM_CHANNEL
     if row_x < pll_keepout[2]:
         sys.exit("floorplan: the SRAM rows do not fit east of the west strip")
     sram_x = [snap_down(row_x + k * (sram_w + SRAM_CHANNEL) - x0, SITE_WIDTH) + x0
