@@ -326,6 +326,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if { $inserted == 0 } {
       break
     }
+    # New cells stand where insert_buffer put them, over others, until
+    # they are legalised: timed there, the top's latest registers read
+    # 0.075 ns earlier than after the stage's own legalisation (run
+    # top_gate_cluster)
+    detailed_placement
     estimate_parasitics -placement
     set ranges [::balance_ranges $groups $lane_insertion]
   }
@@ -456,6 +461,7 @@ for {set round 0} {$round < 16} {incr round} {
   if { !$changed && ![llength $short] && !$inserted } {
     break
   }
+  detailed_placement
   estimate_parasitics -placement
   set ranges [::balance_ranges $groups $lane_insertion]
 }
