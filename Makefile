@@ -173,7 +173,8 @@ top-synth: sdc views
 
 top-floorplan: top-synth lane-abstract
 	$(STAGE) $(STAMPS)/top-floorplan --inputs $(STAMPS)/top-synth $(STAMPS)/lane-abstract \
-	  $(PLL_LEF) $(PLL_FAST_LIB) $(HOOKS)/floorplan.py $(HOOKS)/scan_replace.tcl $(HOOKS)/top_post_floorplan.tcl \
+	  $(PLL_LEF) $(PLL_FAST_LIB) $(HOOKS)/floorplan.py $(HOOKS)/floorplan_top.py $(HOOKS)/scan_replace.tcl \
+	  $(HOOKS)/top_post_floorplan.tcl \
 	  $(HOOKS)/top_macros.tcl $(HOOKS)/top_pins.tcl $(HOOKS)/top_pdn.tcl $(HOOKS)/top_vdda.tcl $(HOOKS)/top_pll_tracks.tcl \
 	  --results $(TOP_RESULTS)/2_floorplan.odb \
 	  --run '$(TOP_ORFS) do-1_synth \
@@ -451,7 +452,7 @@ ci-lane-view: ci-place
 
 ci-top-plan: top-synth ci-lane-view
 	$(STAGE) $(STAMPS)/ci-top-plan --inputs $(STAMPS)/top-synth $(STAMPS)/ci-lane-view $(TOP_CONFIG) \
-	  $(HOOKS)/floorplan.py \
+	  $(HOOKS)/floorplan.py $(HOOKS)/floorplan_top.py \
 	  --results $(CI_TOP_PLAN)/floorplan.json \
 	  --run '$(OR_PYTHON) $(HOOKS)/floorplan.py rast_top --netlist $(TOP_RESULTS)/1_2_yosys.v \
 	           --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) $(PLL_LEF) $(CI_LANE_LEF) \

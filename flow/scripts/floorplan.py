@@ -6,6 +6,7 @@ import argparse
 import json
 import math
 import re
+import runpy
 import sys
 from pathlib import Path
 
@@ -29,8 +30,6 @@ TOP_MARGIN_X       = 22 * SITE_WIDTH
 TOP_MARGIN_Y       = 4 * ROW_HEIGHT
 
 PLL_HALO           = 25.0
-SRAM_CHANNEL       = 100.0
-SRAM_ROW_CHANNEL   = 60.0
 SRAM_TRACK_PITCH   = 6.9
 SRAM_TRACK_OFFSET  = 0.8
 LANE_GAP_MAX       = 30.0
@@ -45,8 +44,6 @@ MET5_STRAP_STEP    = 13.6
 PACKER_STRIP_MIN   = 60.0
 PACKER_DENSITY     = 0.5
 CLOCK_EXIT_OFFSET  = 20.0
-DISPATCH_BAND_MIN  = 100.0
-SOUTH_STRIP_MIN    = 40.0
 
 # ref_clk enters the west edge 10 um below the PLL's halo and runs east under
 # the halo to the PLL's pin band, so the lane cluster stays this far below it.
@@ -58,6 +55,13 @@ HALO_CORRIDOR      = 15.0
 # nets and the PLL's control nets had only the 17 um under the halo to
 # reach the north (placement of commit 2fc4a59).
 WEST_CORRIDOR      = 40.0
+
+# The top's SRAM rows take their settings from floorplan_top.py
+TOP_SETTINGS = runpy.run_path(str(Path(__file__).resolve().parent / "floorplan_top.py"))
+SRAM_CHANNEL      = TOP_SETTINGS["SRAM_CHANNEL"]
+SRAM_ROW_CHANNEL  = TOP_SETTINGS["SRAM_ROW_CHANNEL"]
+DISPATCH_BAND_MIN = TOP_SETTINGS["DISPATCH_BAND_MIN"]
+SOUTH_STRIP_MIN   = TOP_SETTINGS["SOUTH_STRIP_MIN"]
 
 SRAM_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
 PLL_MASTER  = "disp_pll"
