@@ -55,8 +55,9 @@ cause: the band could not carry the traffic of the logic packed into it.
 3 Change
 ========
 
-Commit 7a1616e moves the SRAM rows flush with the east core edge, 60 um
-apart (the plan's least channel), with a band of 100 um under the
-south-east lane, so that the area under the south-west lane is free from
-the south edge to the cluster, and lowers the top's placement density to
-0.45. Run top_route_east judges it at global route.
+Commits 7a1616e and 2a9d7aa move the SRAM rows flush with the east core
+edge, 60 um apart (the plan's least channel), with a band of 98.3 um under
+the south-east lane, so that the area under the south-west lane is free
+from the south edge to the cluster, and lower the top's placement density
+to 0.45. The floorplan check passes on the new floorplan (SRAMs 98.3 um
+below the cluster, narrowest SRAM channel 66.5 um).

@@ -106,7 +106,7 @@ commit 7328541, which all of them keep.
 | Unit fence | one fence for the binner and command processor by the tile-list SRAM, tried and not adopted | total setup -1,389 ns against -130 ns | `top_unit_fence` |
 | Top clock tree | mux2_8 at the root; lane trunk to four equal arms at the cluster's centre; register trunk down the west strip and along the spine, each node's wire carrying only through buffers and one head for the branch buffers; leaf buffers and cloned clock gates as in the lane under taps of ten leaves; a pclk tree of the same kind; the tree builder no longer run; taps balanced by delay cells, driver sizes and the masters of their last two delay cells | latest group 5.08 ns before any delay cell (6.45 ns before); sinks 4.934 to 5.255 ns, skew 0.322 ns, lane pins 0.014 ns apart at 2.90 ns, clk_pix_out 1.162 ns, every clock pin within 150 ps at tt (140 ps) | `top_gate_leaves`, `top_gate_pclk`, `top_gate_arms`, `top_gate_pass` |
 | Tree-stage gate | **passed** on the eighth run (`runs/clock_tree_tree_stage.txt`); it failed seven times before, the last on the latest sink alone (5.347 ns) | sinks 4.934 to 5.255 ns against 4.9 to 5.3 ns | `top_tree_gate` to `top_gate_arms`, `top_gate_cluster`, `top_gate_pass` |
-| Top route | the first global route of the cluster floorplan overflowed by some 39,000 tracks in the 63 um band between the SRAM rows and the cluster and over the south-east lane, and was stopped; the SRAM rows now stand flush with the east core edge with a band of 100 um, at a placement density of 0.45 (commit 7a1616e) | | `top_route_cluster` |
+| Top route | the first global route of the cluster floorplan overflowed by some 39,000 tracks in the 63 um band between the SRAM rows and the cluster and over the south-east lane, and was stopped; the SRAM rows now stand flush with the east core edge with a band of 98.3 um, at a placement density of 0.45 (commits 7a1616e, 2a9d7aa) | | `top_route_cluster` |
 | Top ECO, sign-off, release 1.1 | not yet run | | |
 
 Also on main and not yet run on a routed top: each ECO pass extracts its
