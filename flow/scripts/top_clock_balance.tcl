@@ -375,6 +375,30 @@ set ::balance_delays {
   sky130_fd_sc_hd__clkdlybuf4s50_2 0.943
 }
 set ::balance_longest [tcl::mathfunc::max {*}[dict values $::balance_delays]]
+# {group {offset masters}}: each group's nearest round to its target, with
+# the masters of its delay cells then
+set ::balance_best {}
+proc ::balance_keep_best {groups ranges cells target} {
+  set block [ord::get_db_block]
+  foreach group $groups {
+    set name [lindex $group 0]
+    if { ![dict exists $cells $name] } {
+      continue
+    }
+    lassign [dict get $ranges $name] low high
+    set off [expr {abs($target - ($low + $high) / 2.0)}]
+    set names [dict get $cells $name]
+    if { [dict exists $::balance_best $name] } {
+      lassign [dict get $::balance_best $name] best masters
+      if { $off >= $best && [llength $masters] == [llength $names] } {
+        continue
+      }
+    }
+    dict set ::balance_best $name [list $off [lmap cell_name $names { [[$block findInst $cell_name] getMaster] getName }]]
+  }
+}
+::balance_keep_best $groups $ranges $cells $target
+
 set swaps 0
 set fine_added {}
 set short {}
@@ -464,7 +488,37 @@ for {set round 0} {$round < 16} {incr round} {
   detailed_placement
   estimate_parasitics -placement
   set ranges [::balance_ranges $groups $lane_insertion]
+  ::balance_keep_best $groups $ranges $cells $target
 }
+
+# The steps are chosen by table delays, and a cell's delay follows the slew
+# at its input, so a group can swing about its target from round to round
+# (three taps ended 0.12 to 0.18 ns off in the trial build of commit
+# 1216f31). Each group ends with the masters of the round that brought it
+# nearest, where its cells are still the same.
+set restored 0
+dict for {name best} $::balance_best {
+  lassign $best off masters
+  set names [dict get $cells $name]
+  lassign [dict get $ranges $name] low high
+  set now [expr {abs($target - ($low + $high) / 2.0)}]
+  if { [llength $names] != [llength $masters] || $now <= $off + 0.005 } {
+    continue
+  }
+  foreach cell_name $names master $masters {
+    set inst [$block findInst $cell_name]
+    if { [[$inst getMaster] getName] ne $master } {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+  }
+  incr restored
+}
+if { $restored } {
+  detailed_placement
+  estimate_parasitics -placement
+  set ranges [::balance_ranges $groups $lane_insertion]
+}
+utl::info FLW 987 "clk_pix taps: $restored groups set back to their nearest round"
 foreach group $groups {
   lassign $group name entry
   lassign [dict get $ranges $name] low high
