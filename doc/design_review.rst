@@ -191,7 +191,12 @@ until the lane's spread fell to 0.261 ns (run lane_tree_extremes) and
 passed in run top_gate_pass (sinks at 4.934 to 5.255 ns,
 ``runs/top_gate_pass.rst``), with the top's share to the lane pins
 budgeted at 3.0 ns in place of the 1.9 ns first planned. The top's
-routing has not yet been completed, so the rows above stay planned.
+global route then failed on the floorplan itself (runs top_route_cluster
+and top_route_east, the plan's section on the floorplan): the band that
+two SRAM rows under the cluster leave for the binner, the dispatcher and
+the records is at most about 100 um. The review did not weigh that band;
+it is listed here as found by those runs, with no fix yet, and the rows
+above stay planned.
 
 The same review found sound the 206 lane signal pins on one 920 um edge, the
 fit of the cluster, the SRAM rows and the top logic in the die at 44.5%, the

@@ -345,6 +345,22 @@ The north lanes' scan_out ports therefore stand on the south edge under the
 vertical channel, and the south lanes' under their own lane, so that no scan
 route exceeds about 3 mm.
 
+As built on main (``flow/scripts/floorplan.py``, ``floorplan_top.py``),
+the top cannot be routed on this floorplan (runs top_route_cluster and
+top_route_east). Two rows of four SRAMs with 60 um channels are 2,912 um
+wide, so on the die of 4,409 um at least some 700 um of them stand under
+the cluster, and with the cluster's south edge held at y 1,051 um by the
+PLL's halo the rows leave at most about 100 um between the segment store
+and the south lanes. The records leave the segment store's capture
+registers in that band for all four broadcast sets, and the south lanes'
+pixels for the packer: centred under the cluster (a band of 63.8 um) the
+global route overflowed by some 39,000 tracks, and flush with the east
+core edge (98.3 um, the floorplan on main) by some 31,000, at the
+cluster's south-east corner where that traffic leaves the band. The
+floorplan needs the segment store and the dispatcher where the records
+reach all four lanes' sets without crossing a band under the cluster;
+that change is open.
+
 In release 1.0 the lanes stood in one row across the north half, with their
 record pins on the south edge and their pixel pins on the north edge.
 

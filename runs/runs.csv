@@ -62,3 +62,6 @@ lane_tree_extremes,rast_lane,6_final,0.32,0.00,0.04,n/a,0,n/a,n/a,474128
 top_gate_cluster,rast_top,4_cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 top_gate_pass,rast_top,4_cts,0.01,n/a,0.05,n/a,n/a,n/a,n/a,n/a
 top_route_cluster,rast_top,5_1_grt,n/a,n/a,n/a,39208,n/a,n/a,n/a,n/a
+top_gate_east,rast_top,4_cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+top_gate_east_pass,rast_top,4_cts,-0.60,-19.30,0.05,n/a,n/a,n/a,n/a,n/a
+top_route_east,rast_top,5_1_grt,n/a,n/a,n/a,32119,n/a,n/a,n/a,n/a

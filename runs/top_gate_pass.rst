@@ -104,10 +104,58 @@ keeps.
 4 What is open
 ==============
 
-- The balance's estimate, with both corners loaded, reads the top's latest
-  registers about 0.075 ns earlier than the check's session of the slow
-  corner alone; the target allows for it by a fixed 0.03 ns, and the
-  latest sink kept 45 ps of the window.
+- The balance's estimate read the top's latest registers about 0.075 ns
+  earlier than the check: its new cells were timed before the stage's
+  legalisation had moved them (a session with both corners, on the stage's
+  result, read the check's figures within 12 ps). The balance now
+  legalises after each round (section 5).
 - Eleven taps ended 0.04 to 0.115 ns off their target
   (``4_1_cts.log``, FLW-0976): the finest steps, chosen by table delays,
   do not converge on every tap in sixteen rounds.
+
+5 The gate on the east SRAM floorplan
+=====================================
+
+The first global route of the floorplan of runs top_gate_cluster and
+top_gate_pass overflowed (run top_route_cluster), and commits 7a1616e and
+2a9d7aa moved the SRAM rows flush with the east core edge. The top was
+placed again and its tree stage rebuilt:
+
+- Run top_gate_east (flow files of commit 1216f31, the balance now
+  legalising after each round of new cells) failed on its earliest sink,
+  4.852 ns in u_regs: the top's latest group before any delay cell came
+  at 4.878 ns (5.079 ns before), so every group took delay cells, and
+  three taps ended 0.12 to 0.18 ns off their target, the table-chosen
+  finest steps swinging them about it from round to round. The balance's
+  own estimate now matched the check within 12 ps (4.840 to 5.275 ns).
+- Run top_gate_east_pass (commit e822603), in which each group ends with
+  the masters of its round nearest the target (five groups set back),
+  passed (``runs/clock_tree_tree_stage.txt``)::
+
+     clk_pix insertion, latest sink               5.213  <= 5.300    PASS  u_lane2/u_pixels/g_pixel[57].wind_q[9]$_DFF_P_/CLK
+     clk_pix insertion, earliest sink             4.935  >= 4.900    PASS  u_lane1/u_solver.g_stage[0].u_bisect/a_dist[7]$_DFF_P_/CLK
+     clk_pix skew                                 0.278  <= 0.700    PASS
+     clk_pix_out arrival                          1.163  <= 1.200    PASS
+     u_lane0 top insertion to lane pin            2.909  <= 3.000    PASS  clk_pix_delay_1639069/X
+     u_lane0 flop spread                          0.261  <= 0.300    PASS
+     lane clock pin spread                        0.014  <= 0.050    PASS  u_lane1 to u_lane2
+     clock pin slew at tt_025C_1v80               0.143  <= 0.150    PASS  clk_gate_clone_277/CLK (0 of 50040 pins over)
+
+The stage's own repair after the tree left setup at -0.597 ns on 25
+endpoints of the binner (total -19.3 ns), which now stands in the free
+area under the south-west lane, far from its SRAMs in the east rows; on
+the centred rows it had closed at +0.008 ns.
+
+.. table:: Table 2 clk_pix arrival by sink group at ss, tree stage, east SRAM floorplan (ns)
+
+   ===============  ======  ===============  ==================
+   Group            Sinks   top_gate_east    top_gate_east_pass
+   ===============  ======  ===============  ==================
+   Lane flops       36,132  4.935 to 5.213   4.935 to 5.213
+   Top registers    6,910   4.852 to 5.287   4.942 to 5.210
+   SRAM clock pins  16      5.052 to 5.106   5.052 to 5.106
+   Lane pins        4       2.904 to 2.918   2.904 to 2.918
+   clk_pix_out      1       1.163            1.163
+   Skew                     0.435            0.278
+   Result                   FAIL             PASS
+   ===============  ======  ===============  ==================

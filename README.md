@@ -18,8 +18,9 @@ lane, `rast_lane`, is shown in `runs/rast_lane_routed.png` (run
 were rendered by `scripts/render_layout.py` from the final databases of
 those runs. Release 1.1's lane, routed in run `lane_margin_pass`, is shown in
 `runs/rast_lane_cluster_routed.png`, and its top, placed with the lanes in
-a 2 x 2 cluster (run `top_tree_gate`), in `runs/rast_top_placed.png`, both
-rendered by the same script.
+a 2 x 2 cluster and the SRAM rows flush east (commit 2a9d7aa, `make
+pictures`), in `runs/rast_top_placed.png`, with the lane's placement in
+`runs/rast_lane_placed.png`, all rendered by the same script.
 
 ## Status
 
@@ -36,9 +37,9 @@ beside the PLL, the lane's signal pins on one edge and its clock pin facing
 the vertical channel, a lane clock tree of five cells, new lane port
 budgets from the window of 4.8 to 5.5 ns, and the top's trunks, leaves
 and pclk tree rebuilt for the cluster. Main is **not signed off**: its
-lane passes sign-off, and its top has passed the tree-stage gate (run
-`top_gate_pass`) but has not yet been routed, ECO'd and signed off
-(Release 1.1 on main, below). The RTL is that of commit 24f8acb
+lane passes sign-off, and its top passes the tree-stage gate (runs
+`top_gate_pass`, `top_gate_east_pass`) but fails at global route, so it
+has not been routed (Release 1.1 on main, below). The RTL is that of commit 24f8acb
 throughout.
 
 The figures of release 1.0 come from runs `lane_resize_pass` and
@@ -92,10 +93,12 @@ port edges. Table 2 gives where each part stands on main. Its runs were
 made on this machine with `make`: the first from an empty `build/` with
 the flow files of commit 015a554, the later ones from the stages that each
 change reran. The lane figures come from commit 6760914 (run
-`lane_tree_extremes`), the top's clock tree figures from commit a852922
-(run `top_gate_pass`) on the top's placement of commit 6760914 (the
-lane's abstract of that commit); the top's floorplan script is that of
-commit 7328541, which all of them keep.
+`lane_tree_extremes`; later commits that changed the floorplan script's
+top settings rebuilt the lane, whose figures at the top repeated within
+3 ps), the top's clock tree figures
+from commit e822603 (run `top_gate_east_pass`) on the floorplan and
+placement of commit 2a9d7aa, and the global routes from commits a852922
+and e822603.
 
 | Part | State | Figures | Run |
 |---|---|---|---|
@@ -104,9 +107,9 @@ commit 7328541, which all of them keep.
 | Lane sign-off | whole run with `--record`: **SIGNOFF PASS**, 28 checks, on the lane of commit 6760914, and before it on those of commits cf3348b, 8991847 and 56fd138; the first routing failed only on 55 scan_en pins at 1.522 ns of slew | setup +0.317 ns, hold +0.038 ns, 35.2 mW | `lane_tree_extremes`, `lane_tree_balance`, `lane_branch_pass`, `lane_margin_pass`, `lane_cluster_pass` |
 | Top floorplan | lanes in a 2 x 2 cluster (R0, MY, MX, R180) with 29.9 and 27.2 um channels, 40 um east and 17 um south of the PLL's halo; SRAM rows south of it; the north lanes' scan_out under the vertical channel; every floorplan and scan check passes on the placed top | | `top_tree_gate` |
 | Unit fence | one fence for the binner and command processor by the tile-list SRAM, tried and not adopted | total setup -1,389 ns against -130 ns | `top_unit_fence` |
-| Top clock tree | mux2_8 at the root; lane trunk to four equal arms at the cluster's centre; register trunk down the west strip and along the spine, each node's wire carrying only through buffers and one head for the branch buffers; leaf buffers and cloned clock gates as in the lane under taps of ten leaves; a pclk tree of the same kind; the tree builder no longer run; taps balanced by delay cells, driver sizes and the masters of their last two delay cells | latest group 5.08 ns before any delay cell (6.45 ns before); sinks 4.934 to 5.255 ns, skew 0.322 ns, lane pins 0.014 ns apart at 2.90 ns, clk_pix_out 1.162 ns, every clock pin within 150 ps at tt (140 ps) | `top_gate_leaves`, `top_gate_pclk`, `top_gate_arms`, `top_gate_pass` |
-| Tree-stage gate | **passed** on the eighth run (`runs/clock_tree_tree_stage.txt`); it failed seven times before, the last on the latest sink alone (5.347 ns) | sinks 4.934 to 5.255 ns against 4.9 to 5.3 ns | `top_tree_gate` to `top_gate_arms`, `top_gate_cluster`, `top_gate_pass` |
-| Top route | the first global route of the cluster floorplan overflowed by some 39,000 tracks in the 63 um band between the SRAM rows and the cluster and over the south-east lane, and was stopped; the SRAM rows now stand flush with the east core edge with a band of 98.3 um, at a placement density of 0.45 (commits 7a1616e, 2a9d7aa) | | `top_route_cluster` |
+| Top clock tree | mux2_8 at the root; lane trunk to four equal arms at the cluster's centre; register trunk down the west strip and along the spine, each node's wire carrying only through buffers and one head for the branch buffers; leaf buffers and cloned clock gates as in the lane under taps of ten leaves; a pclk tree of the same kind; the tree builder no longer run; taps balanced by delay cells, driver sizes and the masters of their last two delay cells | east SRAM floorplan: latest group 4.88 ns before any delay cell; sinks 4.935 to 5.213 ns, skew 0.278 ns, lane pins 0.014 ns apart at 2.90 ns, clk_pix_out 1.163 ns, every clock pin within 150 ps at tt (143 ps) | `top_gate_leaves`, `top_gate_pclk`, `top_gate_arms`, `top_gate_pass`, `top_gate_east_pass` |
+| Tree-stage gate | **passed** on both floorplans (`runs/top_gate_pass.rst`, `runs/clock_tree_tree_stage.txt`); it failed seven times before on the centred SRAMs and once on the east ones | sinks 4.934 to 5.255 ns (centred SRAMs) and 4.935 to 5.213 ns (east SRAMs) against 4.9 to 5.3 ns | `top_tree_gate` to `top_gate_arms`, `top_gate_cluster`, `top_gate_pass`, `top_gate_east`, `top_gate_east_pass` |
+| Top route | **fails at global route**: with the SRAM rows centred under the cluster (band of 63.8 um) the overflow stayed near 39,000 tracks, and with them flush with the east core edge (band of 98.3 um, placement density 0.45, commits 7a1616e and 2a9d7aa; the tree-stage gate passes again there) near 31,000, at the cluster's south-east corner, where the record broadcast leaves the band; both runs were stopped before detailed routing. The plan's SRAM rows under the cluster leave at most about 100 um for it | gate on the east floorplan: sinks 4.935 to 5.213 ns, skew 0.278 ns | `top_route_cluster`, `top_gate_east`, `top_gate_east_pass`, `top_route_east` |
 | Top ECO, sign-off, release 1.1 | not yet run | | |
 
 Also on main and not yet run on a routed top: each ECO pass extracts its
@@ -182,8 +185,14 @@ Open:
   1.0's figures in `signoff/pending`, until the routed top is signed off.
 - Release 1.1: the top's route, its ECO passes, the finish stage, the
   top's sign-off, flat timing, the hand-off and the release from an empty
-  `build/` have not been run to completion on main. The first global
-  route of the cluster floorplan failed (`runs/top_route_cluster.rst`).
+  `build/` have not been run. The top cannot be routed on the cluster
+  floorplan: its global route overflows where the record broadcast and
+  the south lanes' pixels leave the band of at most about 100 um that two
+  SRAM rows under the cluster leave (`runs/top_route_cluster.rst`,
+  `runs/top_route_east.rst`). Routing it needs the plan changed (the
+  segment store and the dispatcher where the records reach all four
+  lanes' broadcast sets without crossing that band, for example the SRAMs
+  east of the cluster), with a review of the change.
 - Mutant survivors: top 4, 8 and 22, lane 0 and 14, each argued in
   `runs/mutants.rst`.
 
