@@ -428,7 +428,20 @@ def check_srams(report, macros, die, cluster):
                      f"narrowest SRAM channel {gap:.1f} um, {first} to {second} "
                      f"(at least {SRAM_CHANNEL_MIN:.0f})")
 
+    # Two rows of four south of the cluster, or two columns of four east of
+    # it, the segment store in the row or column that faces the cluster
     rows = sorted({round(sram.box[1], 3) for sram in srams})
+    columns = sorted({round(sram.box[0], 3) for sram in srams})
+    if len(columns) == 2 and len(rows) == 4:
+        if cluster is not None:
+            gap = min(sram.box[0] for sram in srams) - cluster["box"][2]
+            report.check(gap >= SRAM_CLUSTER_GAP_MIN,
+                         f"SRAMs east of the lane cluster, {gap:.1f} um from it "
+                         f"(at least {SRAM_CLUSTER_GAP_MIN:.0f})")
+        west = sorted(sram.name for sram in srams if round(sram.box[0], 3) == columns[0])
+        report.check(west == sorted(sram.name for sram in srams if sram.name.startswith(SRAM_NORTH_ROW)),
+                     f"the west column holds the segment store ({' '.join(west)})")
+        return
     report.check(len(rows) == 2, f"SRAMs in two rows ({len(rows)} found)")
     middle = (die[1] + die[3]) / 2
     report.check(all(sram.box[3] <= middle for sram in srams), "SRAMs in the south half")

@@ -62,6 +62,7 @@ SRAM_CHANNEL      = TOP_SETTINGS["SRAM_CHANNEL"]
 SRAM_ROW_CHANNEL  = TOP_SETTINGS["SRAM_ROW_CHANNEL"]
 DISPATCH_BAND_MIN = TOP_SETTINGS["DISPATCH_BAND_MIN"]
 SOUTH_STRIP_MIN   = TOP_SETTINGS["SOUTH_STRIP_MIN"]
+SRAM_ARRANGEMENT  = TOP_SETTINGS["SRAM_ARRANGEMENT"]
 
 SRAM_MASTER = "sky130_sram_2kbyte_1rw1r_32x512_8"
 PLL_MASTER  = "disp_pll"
@@ -421,36 +422,72 @@ def top_floorplan(block, db):
     # straight on south, and the band under the south-east lane is
     # DISPATCH_BAND_MIN, the rows SRAM_ROW_CHANNEL apart.
     rows = sram_row_members(macros)
-    columns = max(len(members) for members in rows.values())
-    row_x = x1 - columns * sram_w - (columns - 1) * SRAM_CHANNEL
-    if row_x < pll_keepout[2]:
-        sys.exit("floorplan: the SRAM rows do not fit east of the west strip")
-    sram_x = [snap_down(row_x + k * (sram_w + SRAM_CHANNEL) - x0, SITE_WIDTH) + x0
-              for k in range(columns)]
-    if sram_x[-1] + sram_w > x1:
-        sys.exit("floorplan: the SRAM rows reach past the east core edge")
-
-    north_sram_y = sram_bottom_for_top_edge(cluster[1] - DISPATCH_BAND_MIN, sram_h)
-    south_sram_y = sram_bottom_for_top_edge(north_sram_y - SRAM_ROW_CHANNEL, sram_h)
-    sram_y = {"south": south_sram_y, "north": north_sram_y}
-    if south_sram_y < y0 + SOUTH_STRIP_MIN:
-        sys.exit("floorplan: the SRAM rows do not fit under the lane cluster")
-    channel = min(sram_x[k + 1] - sram_x[k] - sram_w for k in range(columns - 1))
-
     sram_boxes = []
-    for row, members in rows.items():
-        for k, inst in enumerate(members):
-            x, y = sram_x[k], sram_y[row]
-            placements.append(placement(inst, x, y, dbu))
-            sram_boxes.append([um(x), um(y), um(x + sram_w), um(y + sram_h)])
-
-    # Soft blockages over the SRAM channels and the cluster's channels
     soft_blockages = []
-    for k in range(columns - 1):
-        soft_blockages.append([um(sram_x[k] + sram_w), um(south_sram_y),
-                               um(sram_x[k + 1]), um(north_sram_y + sram_h)])
-    soft_blockages.append([um(sram_x[0]), um(south_sram_y + sram_h),
-                           um(sram_x[-1] + sram_w), um(north_sram_y)])
+    if SRAM_ARRANGEMENT == "rows":
+        columns = max(len(members) for members in rows.values())
+        row_x = x1 - columns * sram_w - (columns - 1) * SRAM_CHANNEL
+        if row_x < pll_keepout[2]:
+            sys.exit("floorplan: the SRAM rows do not fit east of the west strip")
+        sram_x = [snap_down(row_x + k * (sram_w + SRAM_CHANNEL) - x0, SITE_WIDTH) + x0
+                  for k in range(columns)]
+        if sram_x[-1] + sram_w > x1:
+            sys.exit("floorplan: the SRAM rows reach past the east core edge")
+
+        north_sram_y = sram_bottom_for_top_edge(cluster[1] - DISPATCH_BAND_MIN, sram_h)
+        south_sram_y = sram_bottom_for_top_edge(north_sram_y - SRAM_ROW_CHANNEL, sram_h)
+        sram_y = {"south": south_sram_y, "north": north_sram_y}
+        if south_sram_y < y0 + SOUTH_STRIP_MIN:
+            sys.exit("floorplan: the SRAM rows do not fit under the lane cluster")
+        channel = min(sram_x[k + 1] - sram_x[k] - sram_w for k in range(columns - 1))
+        band = um(cluster[1] - north_sram_y - sram_h)
+
+        for row, members in rows.items():
+            for k, inst in enumerate(members):
+                x, y = sram_x[k], sram_y[row]
+                placements.append(placement(inst, x, y, dbu))
+                sram_boxes.append([um(x), um(y), um(x + sram_w), um(y + sram_h)])
+
+        # Soft blockages over the SRAM channels
+        for k in range(columns - 1):
+            soft_blockages.append([um(sram_x[k] + sram_w), um(south_sram_y),
+                                   um(sram_x[k + 1]), um(north_sram_y + sram_h)])
+        soft_blockages.append([um(sram_x[0]), um(south_sram_y + sram_h),
+                               um(sram_x[-1] + sram_w), um(north_sram_y)])
+    else:
+        # Two columns flush with the east core edge, the segment store in the
+        # west one, facing the cluster across DISPATCH_BAND_MIN or more, the
+        # rows stacked from the south strip on the SRAMs' track grid
+        columns = {"north": x1 - 2 * sram_w - SRAM_CHANNEL, "south": x1 - sram_w}
+        sram_x = {row: snap_down(x - x0, SITE_WIDTH) + x0 for row, x in columns.items()}
+        if sram_x["north"] < cluster[2] + DISPATCH_BAND_MIN:
+            sys.exit("floorplan: the SRAM columns do not fit east of the lane cluster")
+        count = max(len(members) for members in rows.values())
+        sram_y = []
+        bottom = y0 + SOUTH_STRIP_MIN
+        for k in range(count):
+            top = math.ceil((bottom + sram_h - SRAM_TRACK_OFFSET) / SRAM_TRACK_PITCH) \
+                * SRAM_TRACK_PITCH + SRAM_TRACK_OFFSET
+            sram_y.append(top - sram_h)
+            bottom = top + SRAM_ROW_CHANNEL
+        if sram_y[-1] + sram_h > y1:
+            sys.exit("floorplan: the SRAM columns reach past the north core edge")
+        south_sram_y = sram_y[0]
+        north_sram_y = sram_y[-1]
+        channel = sram_x["south"] - sram_x["north"] - sram_w
+        band = um(sram_x["north"] - cluster[2])
+        for row, members in rows.items():
+            for k, inst in enumerate(members):
+                x, y = sram_x[row], sram_y[k]
+                placements.append(placement(inst, x, y, dbu))
+                sram_boxes.append([um(x), um(y), um(x + sram_w), um(y + sram_h)])
+        soft_blockages.append([um(sram_x["north"] + sram_w), um(south_sram_y),
+                               um(sram_x["south"]), um(north_sram_y + sram_h)])
+        for k in range(count - 1):
+            soft_blockages.append([um(sram_x["north"]), um(sram_y[k] + sram_h),
+                                   um(sram_x["south"] + sram_w), um(sram_y[k + 1])])
+
+    # Soft blockages over the cluster's channels
     soft_blockages.append([vertical_channel[0], cluster[1], vertical_channel[1], cluster[3]])
     soft_blockages.append([cluster[0], horizontal_channel[0], cluster[2], horizontal_channel[1]])
 
@@ -517,7 +554,7 @@ def top_floorplan(block, db):
         "lanes": lane_sites,
         "packer_strip": packer_box,
         "packer_strip_um": um(y1 - cluster[3]),
-        "dispatch_band_um": um(cluster[1] - north_sram_y - sram_h),
+        "dispatch_band_um": band,
         "south_strip_um": um(south_sram_y - y0),
         "srams": sram_boxes,
         "sram_channel_um": round(channel, 1),

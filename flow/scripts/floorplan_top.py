@@ -19,3 +19,8 @@ DISPATCH_BAND_MIN  = 95.0
 
 # The strip between the south SRAM row and the south core edge
 SOUTH_STRIP_MIN    = 40.0
+
+# "rows": two rows of four south of the cluster, flush with the east core
+# edge. "east_columns": two columns of four flush with the east core edge,
+# the segment store in the west column facing the cluster.
+SRAM_ARRANGEMENT   = "east_columns"

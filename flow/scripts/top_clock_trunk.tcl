@@ -402,8 +402,12 @@ proc ::trunk_gap {x_from y_from y_to x_want} {
   for {set i 1} {$i < [llength $edges]} {incr i} {
     set left  [lindex $edges [expr {$i - 1}] 1]
     set right [lindex $edges $i 0]
-    # The lanes stand 29.9 um apart, which leaves a 20 um channel
-    if { $right - $left < 15.0 } {
+    # The lanes stand 29.9 um apart, which leaves a 20 um channel. It
+    # carries the lane trunk, the north lanes' scan routes and the band
+    # repeaters, and with the SRAMs east of the cluster some 100 feeds
+    # through it overflowed it at global route, so feeds go round the
+    # cluster instead
+    if { $right - $left < 25.0 } {
       continue
     }
     foreach want [list $x_want $x_from] {
