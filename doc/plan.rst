@@ -355,11 +355,17 @@ and the south lanes. The records leave the segment store's capture
 registers in that band for all four broadcast sets, and the south lanes'
 pixels for the packer: centred under the cluster (a band of 63.8 um) the
 global route overflowed by some 39,000 tracks, and flush with the east
-core edge (98.3 um, the floorplan on main) by some 31,000, at the
-cluster's south-east corner where that traffic leaves the band. The
-floorplan needs the segment store and the dispatcher where the records
-reach all four lanes' sets without crossing a band under the cluster;
-that change is open.
+core edge (98.3 um) by some 31,000, at the cluster's south-east corner
+where that traffic leaves the band. The floorplan on main therefore
+departs from this section: the SRAMs stand in two columns of four flush
+with the east core edge, the segment store in the west column 762 um from
+the cluster, and the area south of the cluster and between the cluster
+and the SRAMs holds the binner, the dispatcher and the capture and
+broadcast registers (commit 2a4b0de). Its global route ended with 3,727
+tracks of overflow, in the channels between the SRAMs of a column (run
+top_route_columns_b); the tree-stage gate missed by 13 ps on that
+floorplan, and its setup after the tree was -0.58 ns. This departure has
+not been reviewed.
 
 In release 1.0 the lanes stood in one row across the north half, with their
 record pins on the south edge and their pixel pins on the north edge.

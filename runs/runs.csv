@@ -65,3 +65,6 @@ top_route_cluster,rast_top,5_1_grt,n/a,n/a,n/a,39208,n/a,n/a,n/a,n/a
 top_gate_east,rast_top,4_cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 top_gate_east_pass,rast_top,4_cts,-0.60,-19.30,0.05,n/a,n/a,n/a,n/a,n/a
 top_route_east,rast_top,5_1_grt,n/a,n/a,n/a,32119,n/a,n/a,n/a,n/a
+top_route_columns_a,rast_top,5_1_grt,n/a,n/a,n/a,4641,n/a,n/a,n/a,n/a
+top_route_columns_b,rast_top,5_1_grt,n/a,n/a,n/a,3727,n/a,n/a,n/a,n/a
+top_route_columns_b,rast_top,4_cts,-0.58,-23.50,0.05,n/a,n/a,n/a,n/a,n/a

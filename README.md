@@ -18,8 +18,8 @@ lane, `rast_lane`, is shown in `runs/rast_lane_routed.png` (run
 were rendered by `scripts/render_layout.py` from the final databases of
 those runs. Release 1.1's lane, routed in run `lane_margin_pass`, is shown in
 `runs/rast_lane_cluster_routed.png`, and its top, placed with the lanes in
-a 2 x 2 cluster and the SRAM rows flush east (commit 2a9d7aa, `make
-pictures`), in `runs/rast_top_placed.png`, with the lane's placement in
+a 2 x 2 cluster and the SRAMs in two columns east of it (commit
+2a4b0de, the command of `make pictures`), in `runs/rast_top_placed.png`, with the lane's placement in
 `runs/rast_lane_placed.png`, all rendered by the same script.
 
 ## Status
@@ -37,9 +37,11 @@ beside the PLL, the lane's signal pins on one edge and its clock pin facing
 the vertical channel, a lane clock tree of five cells, new lane port
 budgets from the window of 4.8 to 5.5 ns, and the top's trunks, leaves
 and pclk tree rebuilt for the cluster. Main is **not signed off**: its
-lane passes sign-off, and its top passes the tree-stage gate (runs
-`top_gate_pass`, `top_gate_east_pass`) but fails at global route, so it
-has not been routed (Release 1.1 on main, below). The RTL is that of commit 24f8acb
+lane passes sign-off; its top passed the tree-stage gate on the plan's
+floorplan (runs `top_gate_pass`, `top_gate_east_pass`), which cannot be
+routed, and on main's floorplan with the SRAMs east of the cluster it
+misses the gate by 13 ps and still overflows at global route, so it has
+not been routed (Release 1.1 on main, below). The RTL is that of commit 24f8acb
 throughout.
 
 The figures of release 1.0 come from runs `lane_resize_pass` and
@@ -97,8 +99,9 @@ change reran. The lane figures come from commit 6760914 (run
 top settings rebuilt the lane, whose figures at the top repeated within
 3 ps), the top's clock tree figures
 from commit e822603 (run `top_gate_east_pass`) on the floorplan and
-placement of commit 2a9d7aa, and the global routes from commits a852922
-and e822603.
+placement of commit 2a9d7aa, the global routes from commits a852922,
+e822603 and 2a4b0de (the last with the SRAMs in columns, run
+`top_route_columns_b`).
 
 | Part | State | Figures | Run |
 |---|---|---|---|
@@ -109,7 +112,7 @@ and e822603.
 | Unit fence | one fence for the binner and command processor by the tile-list SRAM, tried and not adopted | total setup -1,389 ns against -130 ns | `top_unit_fence` |
 | Top clock tree | mux2_8 at the root; lane trunk to four equal arms at the cluster's centre; register trunk down the west strip and along the spine, each node's wire carrying only through buffers and one head for the branch buffers; leaf buffers and cloned clock gates as in the lane under taps of ten leaves; a pclk tree of the same kind; the tree builder no longer run; taps balanced by delay cells, driver sizes and the masters of their last two delay cells | east SRAM floorplan: latest group 4.88 ns before any delay cell; sinks 4.935 to 5.213 ns, skew 0.278 ns, lane pins 0.014 ns apart at 2.90 ns, clk_pix_out 1.163 ns, every clock pin within 150 ps at tt (143 ps) | `top_gate_leaves`, `top_gate_pclk`, `top_gate_arms`, `top_gate_pass`, `top_gate_east_pass` |
 | Tree-stage gate | **passed** on both floorplans (`runs/top_gate_pass.rst`, `runs/clock_tree_tree_stage.txt`); it failed seven times before on the centred SRAMs and once on the east ones | sinks 4.934 to 5.255 ns (centred SRAMs) and 4.935 to 5.213 ns (east SRAMs) against 4.9 to 5.3 ns | `top_tree_gate` to `top_gate_arms`, `top_gate_cluster`, `top_gate_pass`, `top_gate_east`, `top_gate_east_pass` |
-| Top route | **fails at global route**: with the SRAM rows centred under the cluster (band of 63.8 um) the overflow stayed near 39,000 tracks, and with them flush with the east core edge (band of 98.3 um, placement density 0.45, commits 7a1616e and 2a9d7aa; the tree-stage gate passes again there) near 31,000, at the cluster's south-east corner, where the record broadcast leaves the band; both runs were stopped before detailed routing. The plan's SRAM rows under the cluster leave at most about 100 um for it | gate on the east floorplan: sinks 4.935 to 5.213 ns, skew 0.278 ns | `top_route_cluster`, `top_gate_east`, `top_gate_east_pass`, `top_route_east` |
+| Top route | **not routed**: with the plan's SRAM rows under the cluster, centred (band of 63.8 um) or flush east (98.3 um, commits 7a1616e and 2a9d7aa; the tree-stage gate passes there), global route overflowed by 31,000 to 39,000 tracks where the record broadcast leaves the band; with the SRAMs in two columns east of the cluster (commit 2a4b0de, on main, a departure from the plan not yet reviewed) it ended with 3,727, in the channels between the SRAMs of a column, and the tree-stage gate missed by 13 ps (latest sink 5.313 ns) | columns: overflow 3,727 tracks, setup after the tree -0.58 ns | `top_route_cluster`, `top_gate_east`, `top_gate_east_pass`, `top_route_east`, `top_route_columns_a`, `top_route_columns_b` |
 | Top ECO, sign-off, release 1.1 | not yet run | | |
 
 Also on main and not yet run on a routed top: each ECO pass extracts its
@@ -185,14 +188,15 @@ Open:
   1.0's figures in `signoff/pending`, until the routed top is signed off.
 - Release 1.1: the top's route, its ECO passes, the finish stage, the
   top's sign-off, flat timing, the hand-off and the release from an empty
-  `build/` have not been run. The top cannot be routed on the cluster
-  floorplan: its global route overflows where the record broadcast and
-  the south lanes' pixels leave the band of at most about 100 um that two
-  SRAM rows under the cluster leave (`runs/top_route_cluster.rst`,
-  `runs/top_route_east.rst`). Routing it needs the plan changed (the
-  segment store and the dispatcher where the records reach all four
-  lanes' broadcast sets without crossing that band, for example the SRAMs
-  east of the cluster), with a review of the change.
+  `build/` have not been run. The top cannot be routed with the plan's
+  SRAM rows under the cluster: its global route overflows where the
+  record broadcast and the south lanes' pixels leave the band of at most
+  about 100 um that they leave (`runs/top_route_cluster.rst`,
+  `runs/top_route_east.rst`). With the SRAMs in two columns east of the
+  cluster (on main, not yet reviewed) global route ends with 3,727 tracks
+  of overflow in the channels between the SRAMs of a column, the
+  tree-stage gate misses by 13 ps, and setup after the tree is -0.58 ns
+  (`runs/top_route_columns.rst`).
 - Mutant survivors: top 4, 8 and 22, lane 0 and 14, each argued in
   `runs/mutants.rst`.
 
