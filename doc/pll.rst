@@ -187,7 +187,7 @@ the same lines.
                         wide, 5 um from the
                         west edge
    VDDA pin             primary power         views/disp_pll_*.lib             89                  pg_pin (VDDA)
-   Halo                 25 um                 flow/scripts/floorplan.py        31                  PLL_HALO, the keep-out placed
+   Halo                 25 um                 flow/scripts/floorplan.py        32                  PLL_HALO, the keep-out placed
                                                                                                    around the PLL
    Halo                 25 um                 scripts/check_floorplan.py       49                  PLL_HALO, held on the placed
                                                                                                    design
