@@ -196,10 +196,11 @@ and top_route_east, the plan's section on the floorplan): the band that
 two SRAM rows under the cluster leave for the binner, the dispatcher and
 the records is at most about 100 um. The review did not weigh that band;
 it is listed here as found by those runs. The floorplan on main now has
-the SRAMs in two columns east of the cluster (run top_route_columns_b,
-3,727 tracks of overflow at global route against 31,000 to 39,000), a
-departure from the plan that has not been reviewed, and the rows above
-stay planned.
+the SRAMs in two columns east of the cluster, 120 um apart (runs
+top_route_columns_c and top_gate_columns: no overflow at global route,
+against 31,000 to 39,000 tracks with the rows, and the tree-stage gate
+passed), a departure from the plan that has not been reviewed, and the
+rows above stay planned.
 
 The same review found sound the 206 lane signal pins on one 920 um edge, the
 fit of the cluster, the SRAM rows and the top logic in the die at 44.5%, the

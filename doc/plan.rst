@@ -361,11 +361,12 @@ departs from this section: the SRAMs stand in two columns of four flush
 with the east core edge, the segment store in the west column 762 um from
 the cluster, and the area south of the cluster and between the cluster
 and the SRAMs holds the binner, the dispatcher and the capture and
-broadcast registers (commit 2a4b0de). Its global route ended with 3,727
-tracks of overflow, in the channels between the SRAMs of a column (run
-top_route_columns_b); the tree-stage gate missed by 13 ps on that
-floorplan, and its setup after the tree was -0.58 ns. This departure has
-not been reviewed.
+broadcast registers. With 66.5 um between the SRAMs of a column its
+global route ended with 3,727 tracks of overflow there (run
+top_route_columns_b); with 120 um it converged with none, and the
+tree-stage gate passed (runs top_route_columns_c and top_gate_columns,
+sinks 4.954 to 5.244 ns). Setup after the tree is -0.543 ns on the SRAM
+read paths. This departure has not been reviewed.
 
 In release 1.0 the lanes stood in one row across the north half, with their
 record pins on the south edge and their pixel pins on the north edge.

@@ -68,3 +68,5 @@ top_route_east,rast_top,5_1_grt,n/a,n/a,n/a,32119,n/a,n/a,n/a,n/a
 top_route_columns_a,rast_top,5_1_grt,n/a,n/a,n/a,4641,n/a,n/a,n/a,n/a
 top_route_columns_b,rast_top,5_1_grt,n/a,n/a,n/a,3727,n/a,n/a,n/a,n/a
 top_route_columns_b,rast_top,4_cts,-0.58,-23.50,0.05,n/a,n/a,n/a,n/a,n/a
+top_route_columns_c,rast_top,5_1_grt,n/a,n/a,n/a,0,n/a,n/a,n/a,n/a
+top_gate_columns,rast_top,4_cts,-0.54,-19.00,0.05,n/a,n/a,n/a,n/a,n/a

@@ -7,11 +7,13 @@ Global route with the SRAMs in two columns east of the cluster
 
 Runs top_route_east and top_route_cluster showed that two SRAM rows under
 the cluster leave too narrow a band for the records and pixels that leave
-it. Runs top_route_columns_a and top_route_columns_b tried the SRAMs in
-two columns of four flush with the east core edge instead, the segment
+it. Runs top_route_columns_a, top_route_columns_b and top_route_columns_c
+tried the SRAMs in two columns of four flush with the east core edge
+instead, the segment
 store in the west column facing the cluster across 762 um
 (``SRAM_ARRANGEMENT = "east_columns"`` in ``flow/scripts/floorplan_top.py``,
-commit 2a4b0de). They were built by ``make top-cts`` and judged at global
+commit 2a4b0de; 120 um between the SRAMs in run top_route_columns_c,
+commit of this record). They were built by ``make top-cts`` and judged at global
 route by the flow's own global-route step (``do-5_1_grt``), run by hand
 since the tree-stage gate failed on this floorplan (section 2); nothing
 was routed in detail, and both are trials of the plan's floorplan, not
@@ -79,16 +81,44 @@ SRAMs' write data and addresses, in the 66.5 um between the SRAMs of a
 column, where each channel takes one SRAM's north face and the next one's
 south face.
 
-4 What is open
+4 Run top_route_columns_c
+=========================
+
+With 120 um between the SRAMs of a column and between the columns
+(``flow/scripts/floorplan_top.py``; the columns then stand at x 2,913 to
+4,399 um and y 53 to 2,085 um, 742 um from the cluster, and the floorplan
+check passes on the plan and on the placed top), the global route
+converged in its twelfth extra iteration with no overflow on any layer
+(5,404,839 um of wire), and the flow's antenna repair in the same step
+brought 75 violations down to 22 before the detailed route, which was not
+run. The stage's repair after the tree left setup at -0.543 ns on 42
+endpoints (the tile-list SRAM's read data again, u_tile_list/rdata1).
+
+On the same tree stage the clock-tree check passed (run top_gate_columns,
+``make top-tree-gate``, ``runs/clock_tree_tree_stage.txt``)::
+
+   clk_pix insertion, latest sink               5.244  <= 5.300    PASS  u_lane0/u_pixels/g_pixel[57].wind_q[9]$_DFF_P_/CLK
+   clk_pix insertion, earliest sink             4.954  >= 4.900    PASS  u_lane2/u_solver.g_stage[0].u_bisect/a_dist[7]$_DFF_P_/CLK
+   clk_pix skew                                 0.290  <= 0.700    PASS
+   clk_pix_out arrival                          1.198  <= 1.200    PASS
+   u_lane0 top insertion to lane pin            2.950  <= 3.000    PASS  clk_pix_delay_1569281/X
+   lane clock pin spread                        0.029  <= 0.050    PASS  u_lane2 to u_lane0
+   clock pin slew at tt_025C_1v80               0.140  <= 0.150    PASS  (0 of 50038 pins over)
+
+The top's latest group before any delay cell came at 5.129 ns, and the
+balance's target was 5.080 ns.
+
+5 What is open
 ==============
 
-- The overflow at the SRAM columns: wider channels between the SRAMs of
-  a column (the column is 1,866 um tall and the core 3,136 um) and the
-  SRAMs' clock feeds taken along the channels are the next trial.
-- The tree stage on this floorplan: the lanes take the top's later target
-  of 5.122 ns and overshoot the window by 13 ps.
-- Setup after the tree, -0.58 ns on the SRAM read paths that now cross
-  the free area.
+- The overflow at the SRAM columns is gone with channels of 120 um (run
+  top_route_columns_c); detailed routing has not been run.
+- The tree stage passes with channels of 120 um (run top_gate_columns)
+  and missed by 13 ps with 66.5 um (run top_route_columns_b), where the
+  top's latest group set a later target; clk_pix_out stands at 1.198 ns
+  against 1.2 ns in both.
+- Setup after the tree, -0.58 ns (-0.543 ns in run top_route_columns_c)
+  on the SRAM read paths that now cross the free area.
 - The plan asks for the SRAMs in two rows south of the cluster; this
   floorplan departs from it, and the plan, its review and the issue's
   description of the floorplan have not been brought to it.

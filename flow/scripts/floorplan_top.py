@@ -6,9 +6,12 @@
 # floorplan and not the lane's, whose stage reads floorplan.py.
 
 # Channels between the SRAMs of a row, and between the two rows (the plan
-# asks for at least 60 um)
-SRAM_CHANNEL       = 100.0
-SRAM_ROW_CHANNEL   = 60.0
+# asks for at least 60 um). In two columns each channel between the SRAMs
+# of a column takes one SRAM's north face and the next one's south face:
+# at 66.5 um global route ended with 3,727 tracks of overflow there (run
+# top_route_columns_b), at 120 um with none (run top_route_columns_c).
+SRAM_CHANNEL       = 120.0
+SRAM_ROW_CHANNEL   = 120.0
 
 # The band between the north SRAM row and the lane cluster, for the
 # binner, the dispatcher and the south lanes' broadcast registers. At

@@ -18,8 +18,9 @@ lane, `rast_lane`, is shown in `runs/rast_lane_routed.png` (run
 were rendered by `scripts/render_layout.py` from the final databases of
 those runs. Release 1.1's lane, routed in run `lane_margin_pass`, is shown in
 `runs/rast_lane_cluster_routed.png`, and its top, placed with the lanes in
-a 2 x 2 cluster and the SRAMs in two columns east of it (commit
-2a4b0de, the command of `make pictures`), in `runs/rast_top_placed.png`, with the lane's placement in
+a 2 x 2 cluster and the SRAMs in two columns east of it (run
+`top_route_columns_c`, the command of `make pictures`), in
+`runs/rast_top_placed.png`, with the lane's placement in
 `runs/rast_lane_placed.png`, all rendered by the same script.
 
 ## Status
@@ -37,11 +38,11 @@ beside the PLL, the lane's signal pins on one edge and its clock pin facing
 the vertical channel, a lane clock tree of five cells, new lane port
 budgets from the window of 4.8 to 5.5 ns, and the top's trunks, leaves
 and pclk tree rebuilt for the cluster. Main is **not signed off**: its
-lane passes sign-off; its top passed the tree-stage gate on the plan's
-floorplan (runs `top_gate_pass`, `top_gate_east_pass`), which cannot be
-routed, and on main's floorplan with the SRAMs east of the cluster it
-misses the gate by 13 ps and still overflows at global route, so it has
-not been routed (Release 1.1 on main, below). The RTL is that of commit 24f8acb
+lane passes sign-off; the plan's floorplan cannot be routed, and on
+main's floorplan, with the SRAMs in two columns east of the cluster, the
+top passes its tree-stage gate and global route converges, but it has
+not yet been routed in detail, ECO'd or signed off (Release 1.1 on main,
+below). The RTL is that of commit 24f8acb
 throughout.
 
 The figures of release 1.0 come from runs `lane_resize_pass` and
@@ -100,8 +101,9 @@ top settings rebuilt the lane, whose figures at the top repeated within
 3 ps), the top's clock tree figures
 from commit e822603 (run `top_gate_east_pass`) on the floorplan and
 placement of commit 2a9d7aa, the global routes from commits a852922,
-e822603 and 2a4b0de (the last with the SRAMs in columns, run
-`top_route_columns_b`).
+e822603 and 2a4b0de and from the commit that records run
+`top_route_columns_c`, whose tree stage (run `top_gate_columns`) and
+placed picture are those of main.
 
 | Part | State | Figures | Run |
 |---|---|---|---|
@@ -110,9 +112,9 @@ e822603 and 2a4b0de (the last with the SRAMs in columns, run
 | Lane sign-off | whole run with `--record`: **SIGNOFF PASS**, 28 checks, on the lane of commit 6760914, and before it on those of commits cf3348b, 8991847 and 56fd138; the first routing failed only on 55 scan_en pins at 1.522 ns of slew | setup +0.317 ns, hold +0.038 ns, 35.2 mW | `lane_tree_extremes`, `lane_tree_balance`, `lane_branch_pass`, `lane_margin_pass`, `lane_cluster_pass` |
 | Top floorplan | lanes in a 2 x 2 cluster (R0, MY, MX, R180) with 29.9 and 27.2 um channels, 40 um east and 17 um south of the PLL's halo; SRAM rows south of it; the north lanes' scan_out under the vertical channel; every floorplan and scan check passes on the placed top | | `top_tree_gate` |
 | Unit fence | one fence for the binner and command processor by the tile-list SRAM, tried and not adopted | total setup -1,389 ns against -130 ns | `top_unit_fence` |
-| Top clock tree | mux2_8 at the root; lane trunk to four equal arms at the cluster's centre; register trunk down the west strip and along the spine, each node's wire carrying only through buffers and one head for the branch buffers; leaf buffers and cloned clock gates as in the lane under taps of ten leaves; a pclk tree of the same kind; the tree builder no longer run; taps balanced by delay cells, driver sizes and the masters of their last two delay cells | east SRAM floorplan: latest group 4.88 ns before any delay cell; sinks 4.935 to 5.213 ns, skew 0.278 ns, lane pins 0.014 ns apart at 2.90 ns, clk_pix_out 1.163 ns, every clock pin within 150 ps at tt (143 ps) | `top_gate_leaves`, `top_gate_pclk`, `top_gate_arms`, `top_gate_pass`, `top_gate_east_pass` |
-| Tree-stage gate | **passed** on both floorplans (`runs/top_gate_pass.rst`, `runs/clock_tree_tree_stage.txt`); it failed seven times before on the centred SRAMs and once on the east ones | sinks 4.934 to 5.255 ns (centred SRAMs) and 4.935 to 5.213 ns (east SRAMs) against 4.9 to 5.3 ns | `top_tree_gate` to `top_gate_arms`, `top_gate_cluster`, `top_gate_pass`, `top_gate_east`, `top_gate_east_pass` |
-| Top route | **not routed**: with the plan's SRAM rows under the cluster, centred (band of 63.8 um) or flush east (98.3 um, commits 7a1616e and 2a9d7aa; the tree-stage gate passes there), global route overflowed by 31,000 to 39,000 tracks where the record broadcast leaves the band; with the SRAMs in two columns east of the cluster (commit 2a4b0de, on main, a departure from the plan not yet reviewed) it ended with 3,727, in the channels between the SRAMs of a column, and the tree-stage gate missed by 13 ps (latest sink 5.313 ns) | columns: overflow 3,727 tracks, setup after the tree -0.58 ns | `top_route_cluster`, `top_gate_east`, `top_gate_east_pass`, `top_route_east`, `top_route_columns_a`, `top_route_columns_b` |
+| Top clock tree | mux2_8 at the root; lane trunk to four equal arms at the cluster's centre; register trunk down the west strip and along the spine, each node's wire carrying only through buffers and one head for the branch buffers; leaf buffers and cloned clock gates as in the lane under taps of ten leaves; a pclk tree of the same kind; the tree builder no longer run; taps balanced by delay cells, driver sizes and the masters of their last two delay cells | SRAM columns (main): latest group 5.13 ns before any delay cell; sinks 4.954 to 5.244 ns, skew 0.290 ns, lane pins 0.029 ns apart at about 2.95 ns, clk_pix_out 1.198 ns, every clock pin within 150 ps at tt (140 ps) | `top_gate_leaves`, `top_gate_pclk`, `top_gate_arms`, `top_gate_pass`, `top_gate_east_pass`, `top_gate_columns` |
+| Tree-stage gate | **passed** on the plan's rows (`runs/top_gate_pass.rst`) and on main's SRAM columns (run `top_gate_columns`, `runs/clock_tree_tree_stage.txt`); it failed seven times before on the centred rows, once on the east rows and once on columns 66.5 um apart | sinks 4.954 to 5.244 ns, skew 0.290 ns, clk_pix_out 1.198 ns (columns) against 4.9 to 5.3 ns | `top_tree_gate` to `top_gate_arms`, `top_gate_cluster`, `top_gate_pass`, `top_gate_east`, `top_gate_east_pass`, `top_route_columns_b`, `top_gate_columns` |
+| Top route | **not routed**: with the plan's SRAM rows under the cluster, centred (band of 63.8 um) or flush east (98.3 um, commits 7a1616e and 2a9d7aa; the tree-stage gate passes there), global route overflowed by 31,000 to 39,000 tracks where the record broadcast leaves the band; with the SRAMs in two columns east of the cluster (on main, a departure from the plan not yet reviewed) it ended with 3,727 at 66.5 um between the SRAMs (commit 2a4b0de) and with **no overflow** at 120 um (run `top_route_columns_c`, global route by the flow's step run by hand, antenna repair to 22 violations); detailed routing has not been run | columns at 120 um: overflow 0, setup after the tree -0.543 ns | `top_route_cluster`, `top_gate_east`, `top_gate_east_pass`, `top_route_east`, `top_route_columns_a`, `top_route_columns_b`, `top_route_columns_c` |
 | Top ECO, sign-off, release 1.1 | not yet run | | |
 
 Also on main and not yet run on a routed top: each ECO pass extracts its
@@ -193,10 +195,11 @@ Open:
   record broadcast and the south lanes' pixels leave the band of at most
   about 100 um that they leave (`runs/top_route_cluster.rst`,
   `runs/top_route_east.rst`). With the SRAMs in two columns east of the
-  cluster (on main, not yet reviewed) global route ends with 3,727 tracks
-  of overflow in the channels between the SRAMs of a column, the
-  tree-stage gate misses by 13 ps, and setup after the tree is -0.58 ns
-  (`runs/top_route_columns.rst`).
+  cluster, 120 um apart (on main, a departure from the plan not yet
+  reviewed), global route converges with no overflow and the tree-stage
+  gate passes (`runs/top_route_columns.rst`); detailed routing, the ECO
+  passes and sign-off follow, and setup after the tree is -0.543 ns on
+  the SRAM read paths.
 - Mutant survivors: top 4, 8 and 22, lane 0 and 14, each argued in
   `runs/mutants.rst`.
 
