@@ -13,7 +13,7 @@ instead, the segment
 store in the west column facing the cluster across 762 um
 (``SRAM_ARRANGEMENT = "east_columns"`` in ``flow/scripts/floorplan_top.py``,
 commit 2a4b0de; 120 um between the SRAMs in run top_route_columns_c,
-commit of this record). They were built by ``make top-cts`` and judged at global
+commit f4ad72a). They were built by ``make top-cts`` and judged at global
 route by the flow's own global-route step (``do-5_1_grt``), run by hand
 since the tree-stage gate failed on this floorplan (section 2); nothing
 was routed in detail, and both are trials of the plan's floorplan, not

@@ -101,9 +101,8 @@ top settings rebuilt the lane, whose figures at the top repeated within
 3 ps), the top's clock tree figures
 from commit e822603 (run `top_gate_east_pass`) on the floorplan and
 placement of commit 2a9d7aa, the global routes from commits a852922,
-e822603 and 2a4b0de and from the commit that records run
-`top_route_columns_c`, whose tree stage (run `top_gate_columns`) and
-placed picture are those of main.
+e822603, 2a4b0de and f4ad72a (run `top_route_columns_c`), whose tree
+stage (run `top_gate_columns`) and placed picture are those of main.
 
 | Part | State | Figures | Run |
 |---|---|---|---|
