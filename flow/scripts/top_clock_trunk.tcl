@@ -140,6 +140,20 @@ while { $exit_net != "NULL" } {
   }
 }
 
+# The placer's port buffer on clk_pix_out is a clkdlybuf4s15_1 like every
+# port buffer, and took 0.41 ns of the 1.198 ns that the tree-stage gate
+# read for clk_pix_out in run top_gate_columns (placement estimates, ss).
+# Clock cells in the exit branch drive as clkbuf_4 from here on: the port's
+# 0.01 pF and a few microns of wire need no more, and its input loads the
+# root little.
+foreach name $exit_cells {
+  set inst [$block findInst $name]
+  if { [string match *clkdlybuf* [[$inst getMaster] getName]] } {
+    $inst swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+    utl::info FLW 938 "clk_pix_out exit cell $name sized to clkbuf_4"
+  }
+}
+
 set lane_pins     {}
 set sram_pins     {}
 set gate_pins     {}
