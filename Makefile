@@ -268,10 +268,15 @@ top-final: top-eco5
 # which the net was within its limit, while 33 nets rerouted beside it. A
 # fifth pass, the same as the fourth, repairs that result on its own
 # extraction; its last pass feeds the top's finish stage.
+# Every pass first brings each clk_pix group's middle back to
+# TOP_CLOCK_TARGET on its input's extraction (eco_clock_balance.tcl): the
+# routed top of commit 6158c17 had its lane pins at 2.60 to 2.71 ns against
+# 2.92 to 2.95 ns at the tree-stage gate, and its tap groups at 4.66 to
+# 5.53 ns.
 # The lane's does not:
 # the lane passes sign-off on its routed database, and a new lane database
 # would rerun the top from its clock tree.
-ECO_HOOKS   = $(HOOKS)/eco.tcl $(HOOKS)/eco_route.tcl $(HOOKS)/eco_extract.tcl $(HOOKS)/eco_check.tcl \
+ECO_HOOKS   = $(HOOKS)/eco.tcl $(HOOKS)/eco_clock_balance.tcl $(HOOKS)/eco_route.tcl $(HOOKS)/eco_extract.tcl $(HOOKS)/eco_check.tcl \
               $(HOOKS)/tie_padding.tcl $(HOOKS)/eco_keepout.tcl $(HOOKS)/route_setup.tcl \
               $(HOOKS)/band_repeaters.tcl $(HOOKS)/trunk_geometry.tcl
 ECO_RUN     = run RUN_SCRIPT=$(HOOKS)/eco.tcl

@@ -240,6 +240,10 @@ proc tap_of { pin } {
   return ""
 }
 
+# Every group's middle to TOP_CLOCK_TARGET again on routed parasitics, ahead
+# of the trims below, which then find no group far off the mean
+source $scripts_dir/eco_clock_balance.tcl
+
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
 set total 0.0
 set count 0
