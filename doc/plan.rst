@@ -455,6 +455,23 @@ sinks that were moved to new buffers for clock pin slew. Clock pin slew is
 therefore met by the tree builders at the tree stage, and is not repaired
 later by moving sinks.
 
+As built on main, routing moved the tree more than the gate's margins
+allow for. The routed top of commit 6158c17, extracted before its ECO,
+reached the lane pins at 2.60 to 2.71 ns at ss with the late derate
+(2.92 to 2.95 ns at its tree-stage gate), a spread of 0.10 ns against
+0.05 ns, and the top's tap groups at 4.66 to 5.53 ns (4.95 to 5.24 ns at
+the gate): the long arms to the lanes came out faster than their placement
+estimates, and a few taps slower. Each ECO pass therefore first brings
+every group's middle back to the target of the tree stage (5.07 ns) on the
+extraction of its input (``flow/scripts/eco_clock_balance.tcl``): it swaps
+the masters of the delay cells ahead of a tap or a lane pin, each choice
+timed in place, and adds one delay cell beside the tap or the lane pin of
+a group that its cells cannot make late enough, within the tree's slew
+guards. The lanes are tuned to within 0.012 ns of the target, the top's
+groups to within 0.05 ns. In trials on that routed top the group middles
+went from 4.659 to 5.498 ns to 5.020 to 5.290 ns, and the lanes' from
+4.774 to 4.906 ns to 5.051 to 5.076 ns.
+
 9 Test
 ======
 
