@@ -299,9 +299,16 @@ lassign [::balance_extent $ranges] low high
 utl::info FLW 841 [format "clk_pix root delay: %d cells towards %.3f ns, sinks at %.3f to %.3f ns at slow" \
   $root_added $clock_target $low $high]
 
-# Every group is then brought to TOP_CLOCK_TARGET, or to the latest
-# group's middle where that is later
-set target [expr {max($clock_target, $latest_middle)}]
+# Every group is then brought to TOP_CLOCK_TARGET. A group whose middle
+# stands later than that before any delay cell keeps its place, by up to
+# 0.15 ns; beyond that the target rises to 0.15 ns below the latest middle.
+# Raising the target to the latest middle put the lanes' latest flops at
+# 5.358 ns once the SRAMs' capture registers stood beside their macros
+# (commit a660eda): two taps there, of 14 and 2 registers at the far east
+# corner, had their middles at 5.16 ns with no delay cell, and the
+# tree-stage gate failed against 5.3 ns. The ECO's routed balance aims at
+# TOP_CLOCK_TARGET as well.
+set target [expr {max($clock_target, $latest_middle - 0.15)}]
 set cells  {}
 set sized  {}
 set frozen {}
