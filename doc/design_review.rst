@@ -200,7 +200,14 @@ the SRAMs in two columns east of the cluster, 120 um apart (runs
 top_route_columns_c and top_gate_columns: no overflow at global route,
 against 31,000 to 39,000 tracks with the rows, and the tree-stage gate
 passed), a departure from the plan that has not been reviewed, and the
-rows above stay planned.
+rows above stay planned. Routed in detail (run top_columns_route), two
+further weaknesses showed that the review had not weighed: the routed
+clock tree stood 0.25 to 0.35 ns earlier at the lane pins than its
+placement estimates, which the ECO now balances again on routed
+parasitics (plan section 8.3), and the SRAMs' half-cycle read paths
+failed where the placer had put their capture registers by their far
+loads, which the placement now moves beside the macros (run
+top_capture_route).
 
 The same review found sound the 206 lane signal pins on one 920 um edge, the
 fit of the cluster, the SRAM rows and the top logic in the die at 44.5%, the

@@ -365,8 +365,15 @@ broadcast registers. With 66.5 um between the SRAMs of a column its
 global route ended with 3,727 tracks of overflow there (run
 top_route_columns_b); with 120 um it converged with none, and the
 tree-stage gate passed (runs top_route_columns_c and top_gate_columns,
-sinks 4.954 to 5.244 ns). Setup after the tree is -0.543 ns on the SRAM
-read paths. This departure has not been reviewed.
+sinks 4.954 to 5.244 ns). Setup after the tree was -0.543 ns there, on
+the tile-list SRAM's capture registers: the SRAMs' read data appear after
+the falling edge and have half a cycle to their capture registers, which
+the placer had put by their loads about 3 mm away, and the ECO could not
+repair the path (run top_columns_route). Each SRAM output's cone to its
+capture register is therefore moved beside its pin after global
+placement (``flow/scripts/top_global_place.tcl``), and the far loads of
+the capture registers take the whole cycle (run top_capture_route). This
+departure has not been reviewed.
 
 In release 1.0 the lanes stood in one row across the north half, with their
 record pins on the south edge and their pixel pins on the north edge.

@@ -75,3 +75,5 @@ top_columns_route,rast_top,5_1_grt,n/a,n/a,n/a,0,n/a,n/a,n/a,n/a
 top_columns_route,rast_top,5_3_fillcell,-1.53,-279.75,-0.12,n/a,4,n/a,n/a,n/a
 top_columns_route,rast_top,5_4_eco,-1.10,-15.78,0.08,n/a,0,n/a,n/a,n/a
 top_columns_route,rast_top,5_5_eco,-1.27,-14.57,0.07,n/a,0,n/a,n/a,n/a
+top_capture_route,rast_top,4_cts,-0.58,-19.50,0.05,n/a,n/a,n/a,n/a,n/a
+top_capture_route,rast_top,5_1_grt,n/a,n/a,n/a,0,n/a,n/a,n/a,n/a

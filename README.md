@@ -19,7 +19,7 @@ were rendered by `scripts/render_layout.py` from the final databases of
 those runs. Release 1.1's lane, routed in run `lane_margin_pass`, is shown in
 `runs/rast_lane_cluster_routed.png`, and its top, placed with the lanes in
 a 2 x 2 cluster and the SRAMs in two columns east of it (run
-`top_route_columns_c`, the command of `make pictures`), in
+`top_capture_route`, the command of `make pictures`), in
 `runs/rast_top_placed.png`, with the lane's placement in
 `runs/rast_lane_placed.png`, all rendered by the same script.
 
@@ -40,9 +40,12 @@ budgets from the window of 4.8 to 5.5 ns, and the top's trunks, leaves
 and pclk tree rebuilt for the cluster. Main is **not signed off**: its
 lane passes sign-off; the plan's floorplan cannot be routed, and on
 main's floorplan, with the SRAMs in two columns east of the cluster, the
-top passes its tree-stage gate and global route converges, but it has
-not yet been routed in detail, ECO'd or signed off (Release 1.1 on main,
-below). The RTL is that of commit 24f8acb
+top passes its tree-stage gate, routes with no overflow and has been
+routed in detail and through two ECO passes (run `top_columns_route`),
+which failed on the SRAM read path that main now places beside the
+macros; that build (run `top_capture_route`) passed its gate and global
+route and had not yet finished its ECO passes when these figures were
+written; the top has not been signed off (Release 1.1 on main, below). The RTL is that of commit 24f8acb
 throughout.
 
 The figures of release 1.0 come from runs `lane_resize_pass` and
@@ -101,8 +104,11 @@ top settings rebuilt the lane, whose figures at the top repeated within
 3 ps), the top's clock tree figures
 from commit e822603 (run `top_gate_east_pass`) on the floorplan and
 placement of commit 2a9d7aa, the global routes from commits a852922,
-e822603, 2a4b0de and f4ad72a (run `top_route_columns_c`), whose tree
-stage (run `top_gate_columns`) and placed picture are those of main.
+e822603, 2a4b0de and f4ad72a (run `top_route_columns_c`), the detailed
+route and first ECO passes from commits 6158c17 and a031b51 (run
+`top_columns_route`), and main's tree-stage gate and global route from
+commit 13b6441 (run `top_capture_route`), whose placed picture is
+main's.
 
 | Part | State | Figures | Run |
 |---|---|---|---|
@@ -112,16 +118,19 @@ stage (run `top_gate_columns`) and placed picture are those of main.
 | Top floorplan | lanes in a 2 x 2 cluster (R0, MY, MX, R180) with 29.9 and 27.2 um channels, 40 um east and 17 um south of the PLL's halo; SRAM rows south of it; the north lanes' scan_out under the vertical channel; every floorplan and scan check passes on the placed top | | `top_tree_gate` |
 | Unit fence | one fence for the binner and command processor by the tile-list SRAM, tried and not adopted | total setup -1,389 ns against -130 ns | `top_unit_fence` |
 | Top clock tree | mux2_8 at the root; lane trunk to four equal arms at the cluster's centre; register trunk down the west strip and along the spine, each node's wire carrying only through buffers and one head for the branch buffers; leaf buffers and cloned clock gates as in the lane under taps of ten leaves; a pclk tree of the same kind; the tree builder no longer run; taps balanced by delay cells, driver sizes and the masters of their last two delay cells | SRAM columns (main): latest group 5.13 ns before any delay cell; sinks 4.954 to 5.244 ns, skew 0.290 ns, lane pins 0.029 ns apart at about 2.95 ns, clk_pix_out 1.198 ns, every clock pin within 150 ps at tt (140 ps) | `top_gate_leaves`, `top_gate_pclk`, `top_gate_arms`, `top_gate_pass`, `top_gate_east_pass`, `top_gate_columns` |
-| Tree-stage gate | **passed** on the plan's rows (`runs/top_gate_pass.rst`) and on main's SRAM columns (run `top_gate_columns`, `runs/clock_tree_tree_stage.txt`); it failed seven times before on the centred rows, once on the east rows and once on columns 66.5 um apart | sinks 4.954 to 5.244 ns, skew 0.290 ns, clk_pix_out 1.198 ns (columns) against 4.9 to 5.3 ns | `top_tree_gate` to `top_gate_arms`, `top_gate_cluster`, `top_gate_pass`, `top_gate_east`, `top_gate_east_pass`, `top_route_columns_b`, `top_gate_columns` |
-| Top route | **not routed**: with the plan's SRAM rows under the cluster, centred (band of 63.8 um) or flush east (98.3 um, commits 7a1616e and 2a9d7aa; the tree-stage gate passes there), global route overflowed by 31,000 to 39,000 tracks where the record broadcast leaves the band; with the SRAMs in two columns east of the cluster (on main, a departure from the plan not yet reviewed) it ended with 3,727 at 66.5 um between the SRAMs (commit 2a4b0de) and with **no overflow** at 120 um (run `top_route_columns_c`, global route by the flow's step run by hand, antenna repair to 22 violations); detailed routing has not been run | columns at 120 um: overflow 0, setup after the tree -0.543 ns | `top_route_cluster`, `top_gate_east`, `top_gate_east_pass`, `top_route_east`, `top_route_columns_a`, `top_route_columns_b`, `top_route_columns_c` |
-| Top ECO, sign-off, release 1.1 | not yet run | | |
+| Tree-stage gate | **passed** on the plan's rows (`runs/top_gate_pass.rst`) and on main's SRAM columns (runs `top_gate_columns` and `top_columns_route`, and `top_capture_route` with the capture registers beside the SRAMs, `runs/clock_tree_tree_stage.txt`); it failed seven times before on the centred rows, once on the east rows, once on columns 66.5 um apart and once with the tree's target raised to a late tap's 5.16 ns (latest sink 5.358 ns, `runs/top_capture_route.rst`) | main (commit 13b6441): sinks 4.938 to 5.269 ns, skew 0.330 ns, lane pins 0.032 ns apart, clk_pix_out 1.026 ns (1.198 ns before the port buffer was sized, commit 6158c17) against 4.9 to 5.3 ns | `top_tree_gate` to `top_gate_arms`, `top_gate_cluster`, `top_gate_pass`, `top_gate_east`, `top_gate_east_pass`, `top_route_columns_b`, `top_gate_columns`, `top_columns_route`, `top_capture_route` |
+| Top route | with the plan's SRAM rows under the cluster, centred (band of 63.8 um) or flush east (98.3 um, commits 7a1616e and 2a9d7aa; the tree-stage gate passes there), global route overflowed by 31,000 to 39,000 tracks where the record broadcast leaves the band; with the SRAMs in two columns east of the cluster (on main, a departure from the plan not yet reviewed) it ended with 3,727 at 66.5 um between the SRAMs (commit 2a4b0de) and with **no overflow** at 120 um (run `top_route_columns_c`, global route by the flow's step run by hand, antenna repair to 22 violations). Main's floorplan routed in detail in 24.6 minutes with 4 violations left for the ECO (commit 6158c17, run `top_columns_route`); with the SRAMs' capture registers beside the macros (commit a660eda) and the tree's target held at 5.07 ns (commit 13b6441) the gate passed and global route converged again with no overflow (run `top_capture_route`) | columns at 120 um: overflow 0; routed before the ECO, setup -1.526 ns at ss | `top_route_cluster`, `top_gate_east`, `top_gate_east_pass`, `top_route_east`, `top_route_columns_a`, `top_route_columns_b`, `top_route_columns_c`, `top_columns_route`, `top_capture_route` |
+| Routed tree and ECO | routed, the lane arms came out 0.25 to 0.35 ns faster than estimated and a few taps slower: lane pins 2.604 to 2.706 ns (0.10 ns apart), tap groups 4.659 to 5.498 ns; each ECO pass now balances the groups again on its input's extraction (`flow/scripts/eco_clock_balance.tcl`), which brought them to 4.965 to 5.272 ns routed after the first pass. The second pass failed its own check (setup -1.103 to -1.273 ns at ss): the tile-list SRAM's capture registers stood 3 mm from the macro on a half-cycle path, which commit a660eda moves beside the macros | first pass: setup -1.526 to -1.103 ns at ss, slew misses 1,451 to 123 | `top_columns_route` |
+| Top sign-off, release 1.1 | not yet run | | |
 
-Also on main and not yet run on a routed top: each ECO pass extracts its
-routed result and fails where it is worse than its input
-(`flow/scripts/eco_check.tcl`), the ECO no longer moves clock pins for
-slew and keeps its clock delay cells inside the window, and the hand-off
-views no longer count the top's own port nets at the reader's load and
-fail on any arc more than 0.010 ns optimistic against flat timing.
+Each ECO pass extracts its routed result and fails where it is worse
+than its input (`flow/scripts/eco_check.tcl`): on run `top_columns_route`
+it passed the first pass and failed the second (FLW 890, setup -1.103 to
+-1.273 ns at ss). Also on main and not yet run on a finished top: the ECO
+no longer moves clock pins for slew and keeps its clock delay cells
+inside the window, and the hand-off views no longer count the top's own
+port nets at the reader's load and fail on any arc more than 0.010 ns
+optimistic against flat timing.
 
 ## Closed and open
 
@@ -196,9 +205,13 @@ Open:
   `runs/top_route_east.rst`). With the SRAMs in two columns east of the
   cluster, 120 um apart (on main, a departure from the plan not yet
   reviewed), global route converges with no overflow and the tree-stage
-  gate passes (`runs/top_route_columns.rst`); detailed routing, the ECO
-  passes and sign-off follow, and setup after the tree is -0.543 ns on
-  the SRAM read paths.
+  gate passes (`runs/top_route_columns.rst`). Routed in detail (run
+  `top_columns_route`), the tree stood off its estimates and the ECO now
+  balances it again on routed parasitics; the second ECO pass failed on
+  the tile-list SRAM's half-cycle read path, whose capture registers main
+  now places beside the macros (run `top_capture_route`, tree-stage gate
+  passed with sinks at 4.938 to 5.269 ns, global route with no
+  overflow); its ECO passes, finish and sign-off are still to be seen.
 - Mutant survivors: top 4, 8 and 22, lane 0 and 14, each argued in
   `runs/mutants.rst`.
 
