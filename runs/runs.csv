@@ -77,3 +77,7 @@ top_columns_route,rast_top,5_4_eco,-1.10,-15.78,0.08,n/a,0,n/a,n/a,n/a
 top_columns_route,rast_top,5_5_eco,-1.27,-14.57,0.07,n/a,0,n/a,n/a,n/a
 top_capture_route,rast_top,4_cts,-0.58,-19.50,0.05,n/a,n/a,n/a,n/a,n/a
 top_capture_route,rast_top,5_1_grt,n/a,n/a,n/a,0,n/a,n/a,n/a,n/a
+top_capture_route,rast_top,5_3_fillcell,-1.11,-125.47,-0.14,n/a,1,n/a,n/a,n/a
+top_capture_route,rast_top,5_4_eco,-0.24,-0.83,0.08,n/a,0,n/a,n/a,n/a
+top_capture_route,rast_top,5_5_eco,0.02,0.00,0.09,n/a,0,n/a,n/a,n/a
+top_capture_route,rast_top,5_6_eco,0.08,0.00,0.09,n/a,0,n/a,n/a,n/a

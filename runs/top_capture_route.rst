@@ -65,3 +65,70 @@ the worst), hold at +0.051 ns.
 
 Global route converged with no overflow; 5,811,249 um of global routes
 (5,404,839 um in run top_columns_route), and antenna repair left 5 nets.
+
+In the placed top (``3_place.odb``), the 258 capture registers that a
+trace from their macro pins through the enable's gates reaches (the
+others are behind repair buffers that the trace does not follow) stand a
+median 17.3 um and at most 34.7 um (Manhattan) from their pins; the trace
+was run by a script kept outside the repository.
+
+4 Detailed route
+================
+
+Detailed routing took 31 minutes (05:30 to 06:01) and left 1 violation
+for the ECO: 4,962,154 um of wire and 345,974 vias (4,591,635 um and
+340,554 in run top_columns_route). On its own extraction at ss, before
+the ECO, setup stood at -1.106 ns (total -125.5 ns), against -1.526 ns
+(total -279.7 ns) in run top_columns_route, hold at -0.086 ns at ss and
+-0.140 ns at ff, with 2,063 slew and 9 capacitance misses
+(``5_4_eco_input_figures.txt``).
+
+5 ECO, first pass
+=================
+
+The first pass's routed balance (FLW 852) found 130 of the 164 groups
+outside their tolerance, their middles at 4.623 to 5.497 ns on the
+routed extraction, and brought them to 5.021 to 5.497 ns with 219 swaps
+and 23 added delay cells; the lanes' groups went from 4.796 to 4.832 ns
+to 5.068 to 5.077 ns. Repair then reached setup +0.058 ns and hold
++0.100 ns at ff on its own estimates before routing, with 1,599 cells
+new, resized or moved and 2,215 nets to route again. The pass ended at
+06:38, 37 minutes after the route stage.
+
+.. table:: Table 1 ECO passes (``5_N_eco_check.rpt``)
+
+   ======  ==================  ====================  ================  =========
+   Pass    Setup at ss,        Hold at ss / ff,      Routed clk_pix    Slew
+           input -> routed     routed (ns)           group middles     misses
+   ======  ==================  ====================  ================  =========
+   1       -1.106 -> -0.241    +0.403 / +0.080       5.004 to 5.496    70
+   2       -0.241 -> +0.022    +0.424 / +0.088       5.020 to 5.489    51
+   3       +0.022 -> +0.077    +0.424 / +0.088                         28
+   ======  ==================  ====================  ================  =========
+
+The group middles of a pass are those that the next pass's balance read
+on its input's extraction (FLW 852). The second pass ended at 06:54 and
+the third at 07:06; each swapped fewer masters (19 and 9 swaps, one added
+delay cell each) and rerouted fewer nets (314 in the second). Every pass
+passed its own check (FLW 895). In every pass the balance left
+clk_pix_tap_98 at 5.49 to 5.50 ns (section 6); the lanes' groups stood
+within 0.016 ns of 5.07 ns after the first pass.
+
+6 A late tap: a feed net round the SRAM column
+==============================================
+
+One group stayed late: clk_pix_tap_98 (69 registers at 4.936 to 5.024 ns
+on the tree stage's estimate, FLW 947) read 5.497 ns routed, its
+registers 5.45 to 5.54 ns, over the 5.5 ns cap, and no swap could make it
+earlier, since it has no delay cell. Its feed from the spine (clk_pix_feed_2727713, buf_16 at x
+3,246 um, y 1,578 um, in the channel between the west column's SRAMs) to
+the next feed west of the column (x 2,773 um, y 743 um) is 1.3 mm apart
+by Manhattan distance and was routed with 3,085 um of wire (1,823 um on
+met4, 1,190 um on met3) round the SRAMs. The buf_16 driving it gave
+0.836 ns of slew and 0.75 ns of delay, and the net 0.30 ns more (read on
+the routed top's extraction at ss by a script kept outside the
+repository). The tree stage estimated that net by its straight length.
+The feed path that enters the SRAM column's channel for registers west of
+the column is the cause; the tree's feed geometry has to keep such paths
+out of the columns, or the estimate has to count the detour. This is not
+yet changed.

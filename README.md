@@ -44,8 +44,12 @@ top passes its tree-stage gate, routes with no overflow and has been
 routed in detail and through two ECO passes (run `top_columns_route`),
 which failed on the SRAM read path that main now places beside the
 macros; that build (run `top_capture_route`) passed its gate and global
-route and had not yet finished its ECO passes when these figures were
-written; the top has not been signed off (Release 1.1 on main, below). The RTL is that of commit 24f8acb
+route, and its third ECO pass ended with setup +0.077 ns at ss and hold
++0.088 ns at ff on its own extraction, with 28 slew misses left and one
+tap group at 5.45 to 5.54 ns against the 5.5 ns cap; its last two ECO
+passes, finish and sign-off had not ended when these figures were
+written, and the top has not been signed off (Release 1.1 on main,
+below). The RTL is that of commit 24f8acb
 throughout.
 
 The figures of release 1.0 come from runs `lane_resize_pass` and
@@ -120,7 +124,7 @@ main's.
 | Top clock tree | mux2_8 at the root; lane trunk to four equal arms at the cluster's centre; register trunk down the west strip and along the spine, each node's wire carrying only through buffers and one head for the branch buffers; leaf buffers and cloned clock gates as in the lane under taps of ten leaves; a pclk tree of the same kind; the tree builder no longer run; taps balanced by delay cells, driver sizes and the masters of their last two delay cells | SRAM columns (main): latest group 5.13 ns before any delay cell; sinks 4.954 to 5.244 ns, skew 0.290 ns, lane pins 0.029 ns apart at about 2.95 ns, clk_pix_out 1.198 ns, every clock pin within 150 ps at tt (140 ps) | `top_gate_leaves`, `top_gate_pclk`, `top_gate_arms`, `top_gate_pass`, `top_gate_east_pass`, `top_gate_columns` |
 | Tree-stage gate | **passed** on the plan's rows (`runs/top_gate_pass.rst`) and on main's SRAM columns (runs `top_gate_columns` and `top_columns_route`, and `top_capture_route` with the capture registers beside the SRAMs, `runs/clock_tree_tree_stage.txt`); it failed seven times before on the centred rows, once on the east rows, once on columns 66.5 um apart and once with the tree's target raised to a late tap's 5.16 ns (latest sink 5.358 ns, `runs/top_capture_route.rst`) | main (commit 13b6441): sinks 4.938 to 5.269 ns, skew 0.330 ns, lane pins 0.032 ns apart, clk_pix_out 1.026 ns (1.198 ns before the port buffer was sized, commit 6158c17) against 4.9 to 5.3 ns | `top_tree_gate` to `top_gate_arms`, `top_gate_cluster`, `top_gate_pass`, `top_gate_east`, `top_gate_east_pass`, `top_route_columns_b`, `top_gate_columns`, `top_columns_route`, `top_capture_route` |
 | Top route | with the plan's SRAM rows under the cluster, centred (band of 63.8 um) or flush east (98.3 um, commits 7a1616e and 2a9d7aa; the tree-stage gate passes there), global route overflowed by 31,000 to 39,000 tracks where the record broadcast leaves the band; with the SRAMs in two columns east of the cluster (on main, a departure from the plan not yet reviewed) it ended with 3,727 at 66.5 um between the SRAMs (commit 2a4b0de) and with **no overflow** at 120 um (run `top_route_columns_c`, global route by the flow's step run by hand, antenna repair to 22 violations). Main's floorplan routed in detail in 24.6 minutes with 4 violations left for the ECO (commit 6158c17, run `top_columns_route`); with the SRAMs' capture registers beside the macros (commit a660eda) and the tree's target held at 5.07 ns (commit 13b6441) the gate passed and global route converged again with no overflow (run `top_capture_route`) | columns at 120 um: overflow 0; routed before the ECO, setup -1.526 ns at ss | `top_route_cluster`, `top_gate_east`, `top_gate_east_pass`, `top_route_east`, `top_route_columns_a`, `top_route_columns_b`, `top_route_columns_c`, `top_columns_route`, `top_capture_route` |
-| Routed tree and ECO | routed, the lane arms came out 0.25 to 0.35 ns faster than estimated and a few taps slower: lane pins 2.604 to 2.706 ns (0.10 ns apart), tap groups 4.659 to 5.498 ns; each ECO pass now balances the groups again on its input's extraction (`flow/scripts/eco_clock_balance.tcl`), which brought them to 4.965 to 5.272 ns routed after the first pass. The second pass failed its own check (setup -1.103 to -1.273 ns at ss): the tile-list SRAM's capture registers stood 3 mm from the macro on a half-cycle path, which commit a660eda moves beside the macros | first pass: setup -1.526 to -1.103 ns at ss, slew misses 1,451 to 123 | `top_columns_route` |
+| Routed tree and ECO | routed, the lane arms came out 0.25 to 0.35 ns faster than estimated and a few taps slower: lane pins 2.604 to 2.706 ns (0.10 ns apart), tap groups 4.659 to 5.498 ns; each ECO pass now balances the groups again on its input's extraction (`flow/scripts/eco_clock_balance.tcl`), which brought them to 4.965 to 5.272 ns routed after the first pass. The second pass failed its own check (setup -1.103 to -1.273 ns at ss): the tile-list SRAM's capture registers stood 3 mm from the macro on a half-cycle path, which commit a660eda moves beside the macros. With them there (run `top_capture_route`), detailed routing left setup at -1.106 ns and the first three ECO passes took it to -0.241, +0.022 and +0.077 ns routed (hold +0.088 ns at ff, slew misses 28); one tap group (clk_pix_tap_98, 69 registers) stays at 5.45 to 5.54 ns routed, since its feed net runs 3.1 mm round the SRAM column for 1.3 mm of distance | `top_columns_route` first pass: setup -1.526 to -1.103 ns; `top_capture_route` first pass: -1.106 to -0.241 ns at ss, hold +0.080 ns at ff, slew misses 2,063 to 70 | `top_columns_route`, `top_capture_route` |
 | Top sign-off, release 1.1 | not yet run | | |
 
 Each ECO pass extracts its routed result and fails where it is worse
@@ -211,7 +215,13 @@ Open:
   the tile-list SRAM's half-cycle read path, whose capture registers main
   now places beside the macros (run `top_capture_route`, tree-stage gate
   passed with sinks at 4.938 to 5.269 ns, global route with no
-  overflow); its ECO passes, finish and sign-off are still to be seen.
+  overflow, setup +0.077 ns after three ECO passes). One tap group
+  (clk_pix_tap_98) stays at 5.45 to 5.54 ns routed, over the 5.5 ns
+  cap: its feed from the spine runs 3.1 mm of route round the west SRAM
+  column for 1.3 mm of distance, which the tree stage estimated by the
+  straight length (`runs/top_capture_route.rst`). The last ECO passes,
+  finish, sign-off, flat timing and the own clock check on the routed
+  top are still to be seen.
 - Mutant survivors: top 4, 8 and 22, lane 0 and 14, each argued in
   `runs/mutants.rst`.
 
