@@ -132,3 +132,16 @@ The feed path that enters the SRAM column's channel for registers west of
 the column is the cause; the tree's feed geometry has to keep such paths
 out of the columns, or the estimate has to count the detour. This is not
 yet changed.
+
+7 Fourth pass
+=============
+
+The fourth pass (``eco_last.tcl`` with ``ECO_USEFUL_SKEW=1``) stopped at
+07:14 with a segmentation fault inside the setup repair, in a pin swap
+(``rsz::SwapPinsMove::swapPins``, ``dbITerm::disconnect``,
+``grt::GlobalRouter::addDirtyNet``) during the incremental global route.
+OpenROAD issue 10031 reports a crash of the same move, which
+``-skip_pin_swap`` avoids. The last passes now repair setup without pin
+swaps (``SKIP_PIN_SWAP``, set in ``eco_last.tcl``), which leaves the first
+three passes as they ran; the fourth pass was started again from the
+third's result at 07:15 and had not ended when this record was written.
