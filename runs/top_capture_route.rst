@@ -144,4 +144,14 @@ OpenROAD issue 10031 reports a crash of the same move, which
 ``-skip_pin_swap`` avoids. The last passes now repair setup without pin
 swaps (``SKIP_PIN_SWAP``, set in ``eco_last.tcl``), which leaves the first
 three passes as they ran; the fourth pass was started again from the
-third's result at 07:15 and had not ended when this record was written.
+third's result at 07:15. It crashed again at 07:35, in the first
+iteration of the same setup repair (setup +0.077 ns against the repair's
+margin of 0.3 ns, u_binner/u_cmd/packet_groups[13] the worst endpoint),
+this time in a rebuffer (``rsz::Rebuffer::rebufferPin``,
+``rsz::Resizer::makeBufferedNetGroute``,
+``grt::GlobalRouter::getPinGridPositions``), a stack that OpenROAD issue
+8188 also shows. The pass's clock balance had made 3 swaps and its
+useful skew no change. The first three passes ran the same repair
+without a crash; what differs in the fourth is not yet found, and the
+fourth and fifth passes, the finish stage and the sign-off of this build
+are open.

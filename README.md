@@ -47,9 +47,9 @@ macros; that build (run `top_capture_route`) passed its gate and global
 route, and its third ECO pass ended with setup +0.077 ns at ss and hold
 +0.088 ns at ff on its own extraction, with 28 slew misses left and one
 tap group at 5.45 to 5.54 ns against the 5.5 ns cap; its fourth pass
-crashed in OpenROAD's pin swap and was started again without pin swaps,
-and its last two ECO passes, finish and sign-off had not ended when these
-figures were written, and the top has not been signed off (Release 1.1 on main,
+crashed in OpenROAD's setup repair, once in a pin swap and, started
+again without pin swaps, once in a rebuffer, so its last two ECO passes,
+finish and sign-off have not been run, and the top has not been signed off (Release 1.1 on main,
 below). The RTL is that of commit 24f8acb
 throughout.
 
