@@ -190,10 +190,14 @@ clk_pix domain and sets IRQ_STATUS.LOCK_LOST.
 After every reset of the pixel domain the block discards segment beats up to
 the first s_seg_tlast, and then whole packets until the first band of a
 frame. A source that keeps running through that reset can therefore resume
-in the middle of a band. A source that is reset with the block, or that
-starts its stream after the block's reset, must send one packet of its
-choice before its first frame, for example a lone BAND beat with s_seg_tlast
-set. Without that packet the block discards the whole first frame.
+in the middle of a band. The reset also returns TILES_X and the paint table
+to their reset values, so such a source must hold the first BAND beat of
+its next frame until software has written them again.
+
+A source that is reset with the block, or that starts its stream after the
+block's reset, must send one packet of its choice before its first frame,
+for example a lone BAND beat with s_seg_tlast set. Without that packet the
+block discards the whole first frame.
 
 The block resynchronises only after a reset of its own. A reset of the
 source alone must therefore be followed by a pixel domain reset
@@ -561,4 +565,5 @@ Their figures, causes and runs are in the README and in
   within 1.2 ns), as the own check read them in run top_eco5_pass. Setup
   (+0.153 ns) and hold (+0.0997 ns) pass in every mode and corner there,
   and flat timing across both levels passes (func setup +0.153 ns at ss,
-  hold +0.022 ns at ff).
+  hold +0.022 ns at ff). These timing figures are estimates, because the
+  SRAM's timing view is typical only.

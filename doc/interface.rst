@@ -16,8 +16,9 @@ has 0 <= y <= 16. The centre of pixel (column c, row r) lies at
 (16c + 8, 16r + 8) in Q12.4 units.
 
 A pixel is one 32-bit RGBA8888 word with red in bits 7:0, green in 15:8,
-blue in 23:16 and alpha in 31:24. Paint colours are straight (not
-premultiplied) alpha.
+blue in 23:16 and alpha in 31:24. Paint colours are straight alpha.
+BACKGROUND and the pixels on m_pix are premultiplied alpha, because the
+blend of section 7.2 treats the colour underneath a paint as premultiplied.
 
 A tile is 16 x 16 pixels. A band is 16 rows and holds TILES_X tiles
 (1 to 120). Tile column t covers pixel columns 16t to 16t + 15.
@@ -153,10 +154,11 @@ limit, the band is cut back to the end of the last complete path before it:
 every path from the one that overflowed onwards is dropped, the rest of the
 packet is discarded up to s_seg_tlast, and STATUS.OVERFLOW is set. The
 pieces of the dropped paths in the packet, including those already stored,
-are counted in DROPPED, and so is each piece header of the discarded
-remainder. A path that alone exceeds a limit is never drawn. The path limit
-is reached by the first piece of a 65th path, stored or not, and the entry
-limit only by a piece that would be stored.
+are counted in DROPPED. Each started group of three beats of the discarded
+remainder counts as one piece, whatever it holds, and so does a group cut
+short by s_seg_tlast. A path that alone exceeds a limit is never drawn. The
+path limit is reached by the first piece of a 65th path, stored or not, and
+the entry limit only by a piece that would be stored.
 
 3.3 Resynchronisation after a reset
 -----------------------------------
@@ -173,6 +175,11 @@ status bit and produce no pixels.
 s_seg_tready comes from a register and never depends on s_seg_tdata. While
 beats are discarded it stays high, except for one cycle after each beat with
 s_seg_tlast.
+
+A clk_pix reset also returns TILES_X and the paint table to their reset
+values (section 11). A source that runs through the reset must therefore
+hold the first BAND beat of its next frame until software has written them
+again.
 
 A source that is reset together with the block, or starts after it, must
 send one packet of its choice before its first frame, for example a lone
@@ -425,8 +432,20 @@ through a FIFO of eight tile descriptors, and waits when it is full.
 The APB slave completes an access in the pclk domain with PREADY. Every
 write needs apb_pstrb = 4'hF, or it completes with PSLVERR and changes
 nothing. An access to an address not listed completes with PSLVERR, and a
-read of it returns zero. Registers from 0x100 up are in the clk_pix domain
-and are reached through a toggle handshake, which adds wait states.
+read of it returns zero. Bits outside the named fields of Tables 7 and 8
+read 0, and writes to them are ignored. Registers from 0x100 up are in the
+clk_pix domain and are reached through a toggle handshake, which adds wait
+states.
+
+An access to a pclk register completes without wait states, except within
+two pclk cycles after presetn rises. An access whose setup phase is sampled
+at the first or second pclk edge after presetn rises waits for the pclk
+domain's reset synchroniser and takes two or one wait states. A write to a
+pclk register takes effect one pclk cycle before the edge at which PREADY
+completes it, which is the edge that samples its setup phase unless the
+access waited. A SOFT_RESET write therefore resets the clk_pix domain, and
+a PLL_CTRL write changes EN, one cycle before the access completes. A write
+to ID or PLL_STATUS completes without PSLVERR and changes nothing.
 
 .. table:: Table 7 pclk domain registers
 
@@ -441,7 +460,9 @@ and are reached through a toggle handshake, which adds wait states.
                                presetn is low and 1 from two pclk cycles after
                                its release (reads 32'h0428_0301)
    0x00C    PLL_STATUS   RO    [0] LOCK (synchronised), [1] CLK_PIX_RESET: the
-                               clk_pix domain is in reset
+                               clk_pix domain is in reset, seen through a
+                               two-flop synchroniser, so it can lag the start of a
+                               reset (section 11)
    0x010    IRQ_STATUS   W1C   [0] LOCK_LOST: lock fell while EN was 1
    0x014    IRQ_ENABLE   RW    [0] LOCK_LOST enable. Reset 0
    =======  ===========  ====  =======================================================
@@ -451,7 +472,12 @@ and are reached through a toggle handshake, which adds wait states.
    ============  =============  ====  ===================================================
    Address       Name           Type  Fields
    ============  =============  ====  ===================================================
-   0x100         TILES_X        RW    [6:0] tiles in a band, 1 to 120. Reset 120
+   0x100         TILES_X        RW    [6:0] tiles in a band, 1 to 120. Reset 120.
+                                      A band uses the value that stands when its
+                                      BAND beat is decoded. A write applies to
+                                      every band whose BAND beat is accepted after
+                                      the write completes, and a band accepted
+                                      before may take either value
    0x104         BACKGROUND     RW    RGBA, staged (section 10.2). Reset 0
    0x108         STATUS         W1C   [0] OVERFLOW, [1] FORMAT_ERROR
    0x10C         STATUS_ENABLE  RW    [1:0] interrupt enables for STATUS. Reset 0
@@ -504,34 +530,49 @@ band. A clk_pix reset clears the staged, pending and active tables to 0.
 
 presetn resets the pclk domain: the APB slave, the pclk registers and the
 pclk side of the register bridge. The clk_pix domain is reset while
-rst_pix_n is low, the synchronised PLL lock is low, CTRL.SOFT_RESET is 1, or
-the pclk side of the bridge has not yet seen the reset. Its release is
-synchronous to clk_pix. A clk_pix reset clears all band storage state,
-records in flight, the lanes and the packer, and the clk_pix registers,
-including the staged, pending and active paint tables. The command processor
-then resynchronises to the segment stream as section 3.3 describes.
+rst_pix_n is low, the PLL's lock is low, CTRL.SOFT_RESET is 1, or the pclk
+side of the bridge has not yet seen the reset. Its release is synchronous
+to clk_pix. A clk_pix reset clears all band storage state, records in
+flight, the lanes and the packer, and the clk_pix registers, including the
+staged, pending and active paint tables. The command processor then
+resynchronises to the segment stream as section 3.3 describes.
+
+A clk_pix reset begins when rst_pix_n or the PLL's lock falls, or at the
+pclk edge that takes a SOFT_RESET write. The pclk side sees it through a
+two-flop synchroniser, so an access made in its first three pclk cycles
+may not see it yet (Table 9). Software that causes a reset waits three
+pclk cycles before it polls CLK_PIX_RESET.
 
 .. table:: Table 9 Access outcomes around resets
 
-   =======================================  ===========================================
-   Case                                     Outcome
-   =======================================  ===========================================
-   Access to 0x100 and up while the         Completes in the first access cycle with
-   clk_pix domain is in reset               PSLVERR, read data zero
-   clk_pix reset during such an access      The access completes with PSLVERR and
-                                            no register changes or one write lands;
-                                            the access is never repeated
-   presetn during such an access            The access is abandoned; the clk_pix side
-                                            clears its toggle and performs no access
-                                            that was not issued
-   Access in the first cycle after a reset  Served as normal: PCLK registers at once,
-   ends                                     clk_pix registers once the clk_pix domain
-                                            is out of reset, else PSLVERR
-   Segment beat during clk_pix reset        Not accepted (s_seg_tready low)
-   Segment beats after a clk_pix reset      Accepted and discarded up to the first
-   ends                                     first-band packet after a TLAST
-                                            (section 3.3)
-   =======================================  ===========================================
+   ============================================  ===========================================
+   Case                                          Outcome
+   ============================================  ===========================================
+   Access to 0x100 and up in a clk_pix reset     Completes in the first access cycle with
+                                                 PSLVERR, read data zero, if its setup
+                                                 phase is sampled three or more pclk cycles
+                                                 after the reset begins
+   clk_pix reset during such an access           The access completes with PSLVERR and
+                                                 no register changes or one write lands;
+                                                 the access is never repeated
+   presetn during such an access                 The access is abandoned; the clk_pix side
+                                                 clears its toggle and performs no access
+                                                 that was not issued
+   Access early in a clk_pix reset               With its setup phase sampled less than
+                                                 three pclk cycles after the reset begins,
+                                                 CLK_PIX_RESET may still read 0, and an
+                                                 access to 0x100 and up takes wait states
+                                                 and then completes with PSLVERR, read data
+                                                 zero
+   Access in the first cycle after a reset ends  Served as normal: pclk registers after at
+                                                 most two wait states, clk_pix registers
+                                                 once the clk_pix domain is out of reset,
+                                                 else PSLVERR
+   Segment beat during clk_pix reset             Not accepted (s_seg_tready low)
+   Segment beats after a clk_pix reset ends      Accepted and discarded up to the first
+                                                 first-band packet after a TLAST
+                                                 (section 3.3)
+   ============================================  ===========================================
 
 In test_mode every domain reset comes straight from its pin (rst_pix_n for
 the clk_pix domain and the lanes, presetn for pclk) through a mux after the

@@ -43,7 +43,7 @@ Table 1 lists the main sizes.
                                512 tile-list entries
    Segment record              160 bits (four control points and a header)
    Lanes                       4, lane k owns columns k, k+4, k+8, k+12
-   Bisection stages            SUBDIV_STAGES = 8 a solver pass (6 to 10 allowed)
+   Bisection stages            SUBDIV_STAGES = 6 a solver pass (6 to 10 allowed)
    Recirculations              at most 3 a pair
    Paint table                 16 RGBA8888 entries, each with a fill rule,
                                and the background, staged, pending and active
@@ -80,7 +80,14 @@ band storage.
 
 A tile of N pieces takes 64 N cycles when every pair resolves in one solver
 pass, plus 64 cycles for each path resolved with no piece of its own in the
-tile, and never less than 64 cycles. Table 2 derives the frame figures.
+tile, and never less than 64 cycles. At six stages a pair resolves in one
+pass when its sub-curve spans less than a quarter pixel in x after the pass
+(case 3 of section 7.1 of the interface specification). When a piece's
+control points are evenly spaced over the band's 16 rows, the sub-curve
+after six bisections spans 1/64 of the piece's width, so the piece meets
+this below about 16 pixels of width. On a wider piece the pairs near its
+crossings recirculate, and each recirculation takes one issue slot of its
+lane. Table 2 derives the frame figures.
 
 .. table:: Table 2 Frame throughput
 
@@ -96,10 +103,11 @@ tile, and never less than 64 cycles. Table 2 derives the frame figures.
    ==========================================  ==========================
 
 The goal is 64.2 cycles a pair over a band, measured by the testbench's
-workload. A scene fits the 60 Hz frame only while its passes, interior tiles
-of large paths included, stay within 1.5 M cycles. A full-frame path behind
-three pieces a tile costs 5,310 more passes, 1.38 M cycles in all, which is
-why a background colour register seeds every tile instead.
+workload, whose pieces are all narrower than 16 pixels. A scene fits the
+60 Hz frame only while its passes, interior tiles of large paths included,
+stay within 1.5 M cycles. A full-frame path behind three pieces a tile costs
+5,310 more passes, 1.38 M cycles in all, which is why a background colour
+register seeds every tile instead.
 
 3 Clocks and modes
 ==================
@@ -155,8 +163,9 @@ Table 4.
    =====================  =========================================================
 
 While the clk_pix domain is in reset, s_seg_tready and m_pix_tvalid are low
-and an access to a clk_pix register completes at once with PSLVERR. The
-interface specification gives the outcome of each access around a reset.
+and an access to a clk_pix register completes with PSLVERR. The interface
+specification gives the outcome of each access around a reset, including
+the wait states of an access made just after a reset begins.
 
 The segment source is not reset with the clk_pix domain and can resume in
 the middle of a band. After every clk_pix reset the command processor
@@ -280,9 +289,9 @@ the first placement, as Table 8 shows.
    ============  =============================  ==================================
 
 The lane holds about 8,400 scan flops, twice the plan's 4,400, because the
-solver carries two register stages a bisection and every pixel keeps its
-colour, winding and distance in flops. The top grows with the lanes. The
-figures are those of the placement runs lane_abc_speed and
+solver carries two register stages for each of its six bisections and every
+pixel keeps its colour, winding and distance in flops. The top grows with
+the lanes. The figures are those of the placement runs lane_abc_speed and
 top_elevation_register.
 
 The layout follows the data from the west edge to the north edge. The PLL is

@@ -62,7 +62,9 @@ Table 2 gives the specification's targets against the release's figures.
 The sign-off figures are those of the release runs, which equal runs
 lane_resize_pass and top_eco5_pass; the own checks' figures are those of
 the release's ``make signoff`` (``build/signoff/own_release``). Table 1
-of the README gives the rest, each with its run.
+of the README gives the rest, each with its run. The SRAM's timing view is
+typical only, so the top's setup and hold, flat timing included, are
+estimates.
 
 .. table:: Table 2 Targets and release figures
 
@@ -70,11 +72,13 @@ of the README gives the rest, each with its run.
    Target                      Specification                Release
    ==========================  ===========================  ============================================
    Pixel clock                 90 MHz at ss_100C_1v60       lane setup +0.251 ns, hold +0.022 ns; top
-                                                            setup +0.153 ns, hold +0.0997 ns, over
-                                                            func, shift and capture at every corner
-   Flat timing, both levels    as above                     func setup +0.153 ns at ss, hold +0.022 ns
-                                                            at ff; shift and capture setup +3.691 ns,
-                                                            hold +0.022 ns (``runs/flat_timing_release.txt``)
+                                                            setup +0.153 ns, hold +0.0997 ns
+                                                            (estimates), over func, shift and capture
+                                                            at every corner
+   Flat timing, both levels    as above                     estimated: func setup +0.153 ns at ss,
+                                                            hold +0.022 ns at ff; shift and capture
+                                                            setup +3.691 ns, hold +0.022 ns
+                                                            (``runs/flat_timing_release.txt``)
    Throughput                  at most 64.2 cycles a pair   64.0 (bench, both levels)
    Frame                       1.04 M cycles                1,038,864 cycles, 11.54 ms at 90 MHz
    Slew, load, clock slew      0.75 ns; the cells' and      within every limit at both levels; clock

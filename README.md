@@ -44,8 +44,8 @@ top passes its tree-stage gate, routes with no overflow and has been
 routed in detail and through two ECO passes (run `top_columns_route`),
 which failed on the SRAM read path that main now places beside the
 macros; that build (run `top_capture_route`) passed its gate and global
-route, and its third ECO pass ended with setup +0.077 ns at ss and hold
-+0.088 ns at ff on its own extraction, with 28 slew misses left and one
+route, and its third ECO pass ended with an estimated setup of +0.077 ns
+at ss and hold of +0.088 ns at ff on its own extraction, with 28 slew misses left and one
 tap group at 5.45 to 5.54 ns against the 5.5 ns cap; its fourth pass
 crashed in OpenROAD's setup repair, once in a pin swap and, started
 again without pin swaps, once in a rebuffer, so its last two ECO passes,
@@ -68,20 +68,22 @@ Table 1. Figures that these runs did not give name their own run.
 - `rast_lane`: SIGNOFF PASS, 28 checks passed with `--record` (run
   `lane_resize_pass`), 29 with `--release` (run `release_lane`).
 - `rast_top`: SIGNOFF PASS with `--release`, 31 checks passed (run
-  `release_top`): setup +0.153 ns and hold +0.0997 ns at worst, every pin
+  `release_top`): estimated setup +0.153 ns and hold +0.0997 ns at worst, every pin
   within its slew and load limits, DRC, LVS, IR and antenna clean. Its
   record run `top_eco5_pass` failed only on the pending row for the slew
   pin of run `top_crossing_pass`, which had nothing left to cover and was
   removed after the run.
 
 Table 1 gives the targets against the results. Each figure names its run.
+The SRAM's timing view is typical only, so every setup and hold figure of
+the top in this README, flat timing included, is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Pixel clock | 90 MHz (11.111 ns) at ss_100C_1v60 | lane: setup +0.251 ns at ss, hold +0.022 ns at ff. Top: setup +0.153 ns and hold +0.0997 ns, the worst over its modes and corners; +0.158 ns in run `top_crossing_pass`, -0.084 ns on 4 endpoints in func at ss in run `top_eco3_pass` | `lane_resize_pass`, `top_eco5_pass` |
-| Flat timing, both levels | as above | func setup +0.153 ns at ss, hold +0.022 ns at ff; shift and capture setup +3.691 ns at ss, hold +0.022 ns at ff (`scripts/flat_timing.sh`, PASS; -0.084 ns in run `top_eco3_pass`) | `top_eco5_pass` |
-| Throughput | at most 64.2 cycles a pair | 64.0 | bench `test=workload` in both runs |
-| Frame | 1.04 M cycles (11.5 ms at 90 MHz) | 1,038,864 cycles, 1920 x 720 at three pieces a tile | `runs/frame_run.rst`, repeated in the own checks of `top_eco5_pass` |
+| Pixel clock | 90 MHz (11.111 ns) at ss_100C_1v60 | lane: setup +0.251 ns at ss, hold +0.022 ns at ff. Top, estimated: setup +0.153 ns and hold +0.0997 ns, the worst over its modes and corners; +0.158 ns in run `top_crossing_pass`, -0.084 ns on 4 endpoints in func at ss in run `top_eco3_pass` | `lane_resize_pass`, `top_eco5_pass` |
+| Flat timing, both levels | as above | estimated: func setup +0.153 ns at ss, hold +0.022 ns at ff; shift and capture setup +3.691 ns at ss, hold +0.022 ns at ff (`scripts/flat_timing.sh`, PASS; -0.084 ns in run `top_eco3_pass`) | `top_eco5_pass` |
+| Throughput | at most 64.2 cycles a pair | 64.0, on a workload of pieces narrower than 16 pixels, whose pairs all resolve in one solver pass | bench `test=workload` in both runs |
+| Frame | 1.04 M cycles (11.5 ms at 90 MHz) | 1,038,864 cycles, 1920 x 720 at three pieces a tile, all of them narrower than 16 pixels | `runs/frame_run.rst`, repeated in the own checks of `top_eco5_pass` |
 | Lane cells | 37,000 planned | 27,079 at synthesis, 31,115 placed with taps and tree | `lane_eco3_pass` |
 | Top cells | 28,000 planned | 29,077 at synthesis, 42,004 placed with the ECO and the taps, besides 13 macros | `top_eco5_pass` |
 | Coverage | 90% of lines and branches | lane 100% and 99.3%, top 98.5% and 97.6% | `lane_eco3_pass`, `top_eco3_pass` |
@@ -186,7 +188,7 @@ Closed:
   release's run on runs `release_lane` and `release_top`
   (`runs/release_1.0.rst`): both floorplans, the summed IR drop (VDD
   0.076%, VSS 0.079%, VDDA 0.029%), flat timing in every mode and corner
-  (func setup +0.153 ns at ss, hold +0.022 ns at ff; worst paths in
+  (estimated func setup +0.153 ns at ss, hold +0.022 ns at ff; worst paths in
   `runs/flat_timing_release.txt`), the scan shift simulation, the
   four-state reset check, the PLL views check and the whole-frame run
   (1,038,864 cycles) pass; the clock budgets fail (Table 1,
@@ -216,7 +218,7 @@ Open:
   the tile-list SRAM's half-cycle read path, whose capture registers main
   now places beside the macros (run `top_capture_route`, tree-stage gate
   passed with sinks at 4.938 to 5.269 ns, global route with no
-  overflow, setup +0.077 ns after three ECO passes). One tap group
+  overflow, estimated setup +0.077 ns after three ECO passes). One tap group
   (clk_pix_tap_98) stays at 5.45 to 5.54 ns routed, over the 5.5 ns
   cap: its feed from the spine runs 3.1 mm of route round the west SRAM
   column for 1.3 mm of distance, which the tree stage estimated by the
