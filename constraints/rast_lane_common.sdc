@@ -31,6 +31,14 @@ if {![info exists ::lane_view] || !$::lane_view} {
 }
 
 # ------------------------------------------------------------------------------
+# Transition limit
+# ------------------------------------------------------------------------------
+
+# The specification's 0.75 ns slew limit holds at both levels, so the lane
+# sets it design-wide as the top does, in place of the cells' own 1.5 ns.
+set_max_transition 0.75 [current_design]
+
+# ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
 

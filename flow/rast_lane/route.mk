@@ -31,16 +31,14 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/antenna_repair.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
 # The repair here runs before the antenna diodes load their nets, and the
-# extracted parasitics come out heavier. Without margins, run
-# lane_first_route ended with seven pins over the slew limit (by up to
-# 0.04 ns) and one over the capacitance limit, on a u_decide net that
-# carries two diodes.
-#
-# With the pins on one edge, scan_en reached 167 SCE pins of u_pixels from
-# one repeater, 1.522 ns of slew at ss on the routed lane against 1.5 ns,
-# which the repair had judged within 30% of the limit at global route (run
-# lane_cluster_pass), so the lane repairs slew with a margin of 45%.
-export SLEW_MARGIN = 45
+# extracted parasitics come out heavier than its estimates; the lane has no
+# ECO stage. The lane repairs against the 0.75 ns slew limit of its
+# constraints with a margin of 30% (a target of 0.525 ns), and against the
+# capacitance limits with 30%. On the placed lane at ss, 1,332 pins stand
+# over 0.525 ns by placement estimates, against 24,058 over the 0.375 ns of
+# the top's 50%, which the repair after global route could not work
+# through in reasonable time.
+export SLEW_MARGIN = 30
 export CAP_MARGIN  = 30
 
 # ------------------------------------------------------------------------------

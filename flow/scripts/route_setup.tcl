@@ -45,3 +45,19 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 843 "Nets renamed apart from their instances: $renamed"
+
+# Lane repair ahead of global route
+# The repair after global route times each repeater that it adds through an
+# incremental global route and pin access update, some seconds a net on
+# the lane, so the lane repairs on placement estimates here first, and the
+# repair after global route takes only the nets that the estimates missed.
+if { [$block getName] eq "rast_lane" } {
+  estimate_parasitics -placement
+  repair_design_helper
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  check_placement -verbose
+  global_connect
+}
