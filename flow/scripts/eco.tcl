@@ -726,7 +726,11 @@ set ::env(SKIP_BUFFER_REMOVAL) 1
 # came out 0.25 ns optimistic once routed (setup -0.256 ns estimated, -0.507
 # ns routed, run top_eco_pass), so setup is repaired to a margin of 0.3 ns.
 set ::env(SETUP_SLACK_MARGIN) 0.3
-repair_timing_helper -setup
+set setup_options {}
+if { [info exists ::env(ECO_SKIP_BUFFERING)] } {
+  lappend setup_options -skip_buffering
+}
+repair_timing_helper -setup {*}$setup_options
 # Hold repaired to +0.050 ns at ff on estimates came out at -0.027 ns
 # routed in the test modes (run top_eco2_pass), so the ECO repairs hold to
 # a margin of 0.1 ns.

@@ -23,13 +23,15 @@
 # stay as they were built; the new cells are legalised alone and the nets
 # that they cut lose their wires for eco_route.tcl.
 
-# Setup repair runs without pin swaps here. In run top_capture_route the
-# fourth pass's repair_timing stopped with a segmentation fault inside a
-# pin swap (rsz::SwapPinsMove::swapPins, dbITerm::disconnect,
-# grt::GlobalRouter::addDirtyNet) during the incremental global route;
-# OpenROAD issue 10031 reports a crash of the same move, which
-# -skip_pin_swap avoids.
+# Setup repair runs without pin swaps and without rebuffering here. The
+# fourth pass's repair_timing of run top_capture_route stopped with a
+# segmentation fault in the incremental global route of a pin swap
+# (rsz::SwapPinsMove, grt::GlobalRouter::addDirtyNet; OpenROAD issue 10031
+# reports the same move crashing), and again without pin swaps in a
+# rebuffer (rsz::Rebuffer, GlobalRouter::getPinGridPositions). Sizing and
+# cloning remain, which the last passes' few paths need.
 set ::env(SKIP_PIN_SWAP) 1
+set ::env(ECO_SKIP_BUFFERING) 1
 source [file join [file dirname [file normalize [info script]]] eco.tcl]
 
 # Crossing repeaters for the load pins of the given nets; returns the new

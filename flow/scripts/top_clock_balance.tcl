@@ -304,9 +304,9 @@ utl::info FLW 841 [format "clk_pix root delay: %d cells towards %.3f ns, sinks a
 # 0.15 ns; beyond that the target rises to 0.15 ns below the latest middle.
 # Raising the target to the latest middle put the lanes' latest flops at
 # 5.358 ns once the SRAMs' capture registers stood beside their macros
-# (commit a660eda): two taps there, of 14 and 2 registers at the far east
-# corner, had their middles at 5.16 ns with no delay cell, and the
-# tree-stage gate failed against 5.3 ns. The ECO's routed balance aims at
+# (commit a660eda): two taps of 14 and 2 registers, at x 4,134 and
+# 3,270 um, had their middles at 5.16 and 5.14 ns with no delay cell, and
+# the tree-stage gate failed against 5.3 ns. The ECO's routed balance aims at
 # TOP_CLOCK_TARGET as well.
 set target [expr {max($clock_target, $latest_middle - 0.15)}]
 set cells  {}
