@@ -428,7 +428,10 @@ ci-model:
 	mkdir -p $(CI_BUILD)/cases/model $(CI_BUILD)/cases/rtl
 	cp model/*.py $(CI_BUILD)/cases/model/
 	cp rtl/rast_pkg.sv $(CI_BUILD)/cases/rtl/
+	mkdir -p $(CI_BUILD)/cases/tests
+	cp tests/gen_dropped_cases.py $(CI_BUILD)/cases/tests/
 	cd $(CI_BUILD)/cases && python3 model/gen_cases.py > /dev/null
+	cd $(CI_BUILD)/cases && python3 tests/gen_dropped_cases.py > /dev/null
 	diff -r tests/cases $(CI_BUILD)/cases/tests/cases
 
 ci-bench-lane:

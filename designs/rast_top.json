@@ -66,16 +66,16 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=basic +seed=2",
-      "+test=two_paths +seed=3",
       "+test=wide +seed=4",
-      "+test=recirc +seed=5",
       "+test=overflow +seed=6",
       "+test=nested +seed=7",
-      "+test=format_error +seed=8",
       "+test=presetn +seed=9",
       "+test=rst_pix_n +seed=10",
       "+test=lock_loss +seed=11",
-      "+test=soft_reset +seed=12"
+      "+test=soft_reset +seed=12",
+      "+test=dropped_saturate +seed=13",
+      "+test=dropped_wrap +seed=14",
+      "+test=pll_dividers +seed=15"
     ]
   },
   "spec": "doc/interface.rst",

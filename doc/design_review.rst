@@ -24,9 +24,9 @@ runs are named by their plusargs (for example ``test=workload``).
           be placed, and a frame's last tile waited               with no other, FLUSH after a frame's last       model beat by beat
           for the next frame                                      tile
    R2     PATH_END held a SEG slot, idling the lanes    serious   Two PATH_END registers apart from two SEG       ``FIGURE cycles_per_pair`` of
-          6 to 12 cycles a tile (65 to 68 a pair)                 slots, each kind with its credit, tile list     ``test=workload``, and ``test=two_paths``
+          6 to 12 cycles a tile (65 to 68 a pair)                 slots, each kind with its credit, tile list     ``test=workload``, and ``test=basic`` (case ``two_paths``)
                                                                   read ahead
-   R3     One cycle of m_pix_tready low overwrote two   serious   Packer FIFO of 8 pixels a lane, pix_ready as    ``test=recirc`` with random backpressure on
+   R3     One cycle of m_pix_tready low overwrote two   serious   Packer FIFO of 8 pixels a lane, pix_ready as    ``test=wide`` (case ``recirc``) with random backpressure on
           beats, and recirculation in one lane mixed              a credit, lanes stall alone and realign at      both streams and forced recirculation
           columns                                                 each record
    R4     The dispatcher could not write the running    serious   Backdrop SRAMs swap by instance, the            ``test=wide`` (shapes wider than several
@@ -114,7 +114,7 @@ covered by a directed case or a timing report.
    =====  ============================================  ========  ==============================================  =============================================
    No.    Failing case                                  Severity  Resolution                                      Covered by
    =====  ============================================  ========  ==============================================  =============================================
-   R17    A pair whose control points sit within a      serious   Already bounded: a pair ends when its x         ``test=recirc`` (case ``recirc_bound``: pairs
+   R17    A pair whose control points sit within a      serious   Already bounded: a pair ends when its x         ``test=wide`` (case ``recirc_bound``: pairs
           few LSBs of the pixel and row centre keeps              extent is under a quarter pixel or after three  that must end in one pass, within a cycle
           the same half at every bisection and could              recirculations, with the crossing at the        limit) and the model's unit tests
           recirculate for ever, stopping all lanes                midpoint of the sub-curve's x extent

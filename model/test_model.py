@@ -17,6 +17,10 @@ CASE_NAMES = ["workload", "basic", "two_paths", "wide", "recirc", "overflow_piec
               "recirc_bound", "resync_pixel_reset", "resync_soft_reset", "resync_presetn",
               "paint_table", "row_centres", "windings_wide", "windings", "resync_stream", "paint_window"]
 
+# Long packets for DROPPED, written and checked against the model by
+# tests/gen_dropped_cases.py
+DROPPED_NAMES = ["dropped_saturate", "dropped_wrap", "dropped_groups"]
+
 BLACK = 0xFF000000
 WHITE = 0xFFFFFFFF
 
@@ -582,7 +586,7 @@ def read_hex(path):
 
 
 def test_case_set_is_complete():
-    assert sorted(path.name for path in CASES_DIR.iterdir()) == sorted(CASE_NAMES)
+    assert sorted(path.name for path in CASES_DIR.iterdir()) == sorted(CASE_NAMES + DROPPED_NAMES)
 
 
 def case_result(stream, config, writes):

@@ -45,6 +45,7 @@ module rast_apb
   logic        local_write;
 
   logic        pll_en_q;
+  logic        pll_en_settled;
   logic [1:0]  pll_en_history;
   logic        pll_locked_q;
   logic        lock_fell;
@@ -211,6 +212,7 @@ module rast_apb
   // No asynchronous reset here. The reset removes EN at once through the
   // gate below, the dividers reload on the following edges while the PLL is
   // off, and EN is back when the reset releases, two edges after presetn.
+  // Dividers change only while EN is 0, or with the write that sets it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pll_en_q   <= 1'b1;
@@ -225,7 +227,18 @@ module rast_apb
     end
   end
 
-  assign pll_en = pll_en_q & rst_n;
+  // The PLL's enable pin rises one pclk edge after EN, so that dividers
+  // loaded by the write that sets EN have been stable for a pclk cycle when
+  // it rises; it falls with EN. The register reads EN as written.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pll_en_settled <= 1'b1;
+    end else begin
+      pll_en_settled <= pll_en_q;
+    end
+  end
+
+  assign pll_en = pll_en_q & pll_en_settled & rst_n;
 
   // ---------------------------------------------------------------------------
   // Lock loss

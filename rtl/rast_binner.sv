@@ -87,6 +87,7 @@ module rast_binner
   logic         band_taken;
   logic         band_start;
   logic [15:0]  packet_groups;
+  logic         group_start;
 
   logic         piece_valid;
   logic         piece_end;
@@ -129,9 +130,10 @@ module rast_binner
   logic [9:0]   entries_base;
   logic [6:0]   paths_base;
   logic [15:0]  received;
-  logic [15:0]  received_base;
-  logic [15:0]  drop_from;
-  logic [15:0]  drop_total;
+  logic [15:0]  path_count;
+  logic [15:0]  drop_lead;
+  logic [17:0]  drop_start;
+  logic [15:0]  drop_count;
   logic [15:0]  drop_pending;
   logic [15:0]  drop_added;
   logic [8:0]   drop_chunk;
@@ -183,6 +185,7 @@ module rast_binner
     .band_last        (band_last),
     .band_tiles_x     (band_tiles_x),
     .packet_groups    (packet_groups),
+    .group_start      (group_start),
     .piece_valid      (piece_valid),
     .piece_end        (piece_end),
     .piece_error      (piece_error),
@@ -246,7 +249,16 @@ module rast_binner
   // ---------------------------------------------------------------------------
 
   assign band_taken = (state == STATE_READY) & band_take;
-  assign drop_total = packet_groups - drop_from;
+
+  // At an overflow the dropped pieces so far are the groups started in the
+  // packet and not yet decided (drop_lead, exact in the counters' modulo
+  // 2^16 difference, since it is a few groups at most), those of the path
+  // decided before the overflowing piece, and a group that starts on this
+  // edge. After it, each started group of the remainder adds one, whatever
+  // it holds, until the packet ends; no beat of the next packet is accepted
+  // before the band is taken. The count saturates only at its end.
+  assign drop_lead  = packet_groups - received;
+  assign drop_start = 18'(drop_lead) + 18'(piece_new_path ? 16'd0 : path_count) + 18'(group_start);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,8 +273,8 @@ module rast_binner
       entries_base     <= '0;
       paths_base       <= '0;
       received         <= '0;
-      received_base    <= '0;
-      drop_from        <= '0;
+      path_count       <= '0;
+      drop_count       <= '0;
       path_open        <= 1'b0;
       path_index       <= '0;
       path_paint       <= '0;
@@ -309,22 +321,22 @@ module rast_binner
               sort_finished <= 1'b0;
             end
           end else if (decide) begin
-            if (received != COUNT_MAX) begin
-              received <= received + 16'd1;
-            end
+            received <= received + 16'd1;
             if (piece_new_path) begin
-              pieces_base   <= pieces;
-              entries_base  <= entries;
-              paths_base    <= paths;
-              received_base <= received;
+              pieces_base  <= pieces;
+              entries_base <= entries;
+              paths_base   <= paths;
+              path_count   <= 16'd1;
+            end else if (path_count != COUNT_MAX) begin
+              path_count <= path_count + 16'd1;
             end
             if (overflow) begin
-              state     <= STATE_DROP;
-              path_open <= 1'b0;
-              keep      <= piece_new_path ? pieces : pieces_base;
-              entries   <= piece_new_path ? entries : entries_base;
-              paths     <= piece_new_path ? paths : paths_base;
-              drop_from <= piece_new_path ? received : received_base;
+              state      <= STATE_DROP;
+              path_open  <= 1'b0;
+              keep       <= piece_new_path ? pieces : pieces_base;
+              entries    <= piece_new_path ? entries : entries_base;
+              paths      <= piece_new_path ? paths : paths_base;
+              drop_count <= (drop_start > 18'(COUNT_MAX)) ? COUNT_MAX : drop_start[15:0];
             end else begin
               path_open <= 1'b1;
               if (piece_new_path) begin
@@ -348,6 +360,9 @@ module rast_binner
 
         // The rest of the packet is not checked after an overflow
         STATE_DROP: begin
+          if (group_start && drop_count != COUNT_MAX) begin
+            drop_count <= drop_count + 16'd1;
+          end
           if (piece_valid && piece_end) begin
             state         <= STATE_SORT;
             sort_start    <= 1'b1;
@@ -383,7 +398,7 @@ module rast_binner
 
   // Drained 511 at a time, because a path of unlisted pieces has no bound
   assign drop_chunk = (drop_pending > 16'd511) ? 9'd511 : drop_pending[8:0];
-  assign drop_added = (state == STATE_DROP && piece_valid && piece_end) ? drop_total : 16'd0;
+  assign drop_added = (state == STATE_DROP && piece_valid && piece_end) ? drop_count : 16'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -22,6 +22,7 @@ module rast_cmd
   output logic         band_last,
   output logic [6:0]   band_tiles_x,
   output logic [15:0]  packet_groups,
+  output logic         group_start,
 
   output logic         piece_valid,
   output logic         piece_end,
@@ -253,7 +254,12 @@ module rast_cmd
     end
   end
 
-  // Started groups of three beats after the BAND beat
+  // Started groups of three beats after the BAND beat. packet_groups counts
+  // them modulo 2^16: the binner uses only its difference from the pieces
+  // that it has decided, which the input buffer and the piece pipeline bound
+  // to a few groups. group_start marks the beat that starts a group.
+  assign group_start = keep & in_packet & (group_phase == 2'd0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_packet     <= 1'b0;
@@ -266,7 +272,7 @@ module rast_cmd
         packet_groups <= '0;
       end else begin
         group_phase <= (group_phase == 2'd2) ? 2'd0 : group_phase + 2'd1;
-        if (group_phase == 2'd0 && packet_groups != 16'hFFFF) begin
+        if (group_start) begin
           packet_groups <= packet_groups + 16'd1;
         end
       end

@@ -231,6 +231,33 @@ module rast_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // PLL dividers
+  // ---------------------------------------------------------------------------
+
+  // The PLL's pins lie inside the design, so the check works at the ports.
+  // The model starts clk_pix_out on the edge at which enable rises, and a
+  // PLL_CTRL write takes effect one pclk cycle before the edge that
+  // completes it. A write that changes a divider must see no clk_pix_out
+  // edge in that cycle, so that enable rises on dividers a cycle old.
+  localparam logic [31:0] DIVIDER_FIELDS = 32'h0FFF_3F00;
+
+  logic [31:0] pll_dividers;
+  int          divider_changes;
+
+  always @(posedge pclk) begin
+    if (presetn !== 1'b1) begin
+      pll_dividers = pll_word(0, 3, 40, 4) & DIVIDER_FIELDS;
+    end else if (apb_psel && apb_penable && apb_pwrite && apb_paddr == REG_PLL_CTRL && apb_pready === 1'b1
+                 && apb_pslverr === 1'b0 && (apb_pwdata & DIVIDER_FIELDS) != pll_dividers) begin
+      if (clk_pix_last > $realtime - PCLK_PERIOD - 1ps)
+        fail($sformatf("clk_pix_out edge %.3f ns after a PLL_CTRL write changed the dividers, within a pclk cycle",
+                       clk_pix_last - ($realtime - PCLK_PERIOD)));
+      pll_dividers = apb_pwdata & DIVIDER_FIELDS;
+      divider_changes++;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Watchdog
   // ---------------------------------------------------------------------------
 
@@ -346,6 +373,9 @@ module rast_tb;
     if (file == 0) fail($sformatf("cannot read %s", path));
     $fclose(file);
     for (int i = 0; i < CONFIG_WORDS; i++) config_words[i] = 'x;
+
+    // Repeat and pause words, given only by some cases
+    for (int i = CFG_REPEAT_FIRST; i < CONFIG_WORDS; i++) config_words[i] = '0;
     $readmemh(path, config_words);
     for (int i = 0; i <= CFG_BAND_END; i++)
       if ($isunknown(config_words[i])) fail($sformatf("%s: word %0d missing", path, i));
@@ -371,7 +401,8 @@ module rast_tb;
   endtask
 
   task automatic start_traffic(int gap_percent, int stall_percent);
-    u_source.load(active_case, config_words[CFG_STREAM_BEATS]);
+    u_source.load(active_case, config_words[CFG_STREAM_BEATS], config_words[CFG_REPEAT_FIRST],
+                  config_words[CFG_REPEAT_BEATS], config_words[CFG_REPEAT_COUNT]);
     u_sink.load(active_case, config_words[CFG_PIXEL_BEATS]);
     u_sink.reset_expected = 1'b0;
     u_sink.start(stall_percent, config_words[CFG_BAND_END]);
@@ -520,6 +551,16 @@ module rast_tb;
     run_case("basic", 25, 25);
     run_paint_table("paint_table");
     run_paint_table("paint_window");
+    run_case("two_paths", 30, 0);
+  endtask
+
+  // Wide bands, row centres and recirculating pairs
+  task automatic run_wide();
+    start_up(1'b0);
+    run_case("wide", 0, 30);
+    run_case("row_centres", 20, 20);
+    run_case("recirc", 50, 50);
+    run_recirc_bound();
   endtask
 
   // Windings beyond the 8-bit range, and the piece limit with west pieces
@@ -549,11 +590,29 @@ module rast_tb;
       wait_irq(1'b0, "OVERFLOW cleared");
       irq_allowed = 1'b0;
     end
+
+    run_dropped_groups();
   endtask
 
-  task automatic run_format_error();
-    start_up(1'b0);
+  // Remainders that end on each beat of a group, at one beat a cycle. The
+  // source pauses for one, two and three cycles after the overflowing piece
+  // of the last three bands, so that one of them overflows on the edge that
+  // starts a remainder group.
+  task automatic run_dropped_groups();
+    configure("dropped_groups");
+    u_source.hold(config_words[CFG_PAUSE_BEATS]);
+    start_traffic(0, 0);
+    for (int i = 0; i < 3; i++) begin
+      wait_source_held();
+      repeat (i + 1) @(negedge clk_pix_out);
+      u_source.hold((i < 2) ? config_words[CFG_PAUSE_BEATS + i + 1] : -1);
+    end
+    finish_traffic();
+    clear_status();
+  endtask
 
+  // Format errors, then two frames
+  task automatic run_format_error();
     irq_allowed = 1'b1;
     configure("format_error");
     write_register(REG_STATUS_ENABLE, 32'h2);
@@ -757,6 +816,27 @@ module rast_tb;
     expect_register(REG_IRQ_ENABLE, 32'h1);
     run_case("wide", 20, 20);
     run_stream_resync("lock loss");
+  endtask
+
+  // EN cleared, then set by the write that changes OUTDIV
+  task automatic run_pll_dividers();
+    int changes;
+
+    start_up(1'b0);
+    check_clk_pix_period(ref_period * 12.0 / 40.0, "reset setting");
+
+    changes = divider_changes;
+    write_register(REG_PLL_CTRL, pll_word(0, 3, 40, 4));
+    write_register(REG_PLL_CTRL, pll_word(1, 3, 40, 8));
+    expect_register(REG_PLL_CTRL, pll_word(1, 3, 40, 8));
+    if (divider_changes != changes + 1) fail("the OUTDIV write was not checked as a divider change");
+    reset_source();
+
+    wait_pll_status(2'b01, "relock at OUTDIV 8");
+    expect_register(REG_PLL_CTRL, pll_word(1, 3, 40, 8));
+    check_clk_pix_period(ref_period * 24.0 / 40.0, "OUTDIV 8");
+    check_pixel_defaults("after the restart at OUTDIV 8");
+    run_case("two_paths", 20, 20);
   endtask
 
   // Software reset written twice while held, then as a short pulse
@@ -1095,20 +1175,23 @@ module rast_tb;
     if (!$value$plusargs("test=%s", test)) test = "basic";
     $display("run %s, ref_clk period %.3f ns", test, reference_period());
 
+    // Packets longer than the 16-bit counters are sent at one beat a cycle
+    // and take a run each: 66,001 pieces dropped, and one dropped after a
+    // path of 65,600 east pieces.
     case (test)
-      "workload":     run_workload();
-      "basic":        run_basic();
-      "two_paths":    begin start_up(1'b0); run_case("two_paths", 30, 0); end
-      "wide":         begin start_up(1'b0); run_case("wide", 0, 30); run_case("row_centres", 20, 20); end
-      "recirc":       begin start_up(1'b0); run_case("recirc", 50, 50); run_recirc_bound(); end
-      "overflow":     run_overflow();
-      "nested":       run_nested();
-      "format_error": run_format_error();
-      "presetn":      run_presetn();
-      "rst_pix_n":    run_rst_pix_n();
-      "lock_loss":    run_lock_loss();
-      "soft_reset":   run_soft_reset();
-      default:        fail($sformatf("unknown test %s", test));
+      "workload":         run_workload();
+      "basic":            run_basic();
+      "wide":             run_wide();
+      "overflow":         begin run_overflow(); run_format_error(); end
+      "dropped_saturate": begin start_up(1'b0); run_case("dropped_saturate", 0, 0); end
+      "dropped_wrap":     begin start_up(1'b0); run_case("dropped_wrap", 0, 0); end
+      "nested":           run_nested();
+      "presetn":          run_presetn();
+      "rst_pix_n":        run_rst_pix_n();
+      "lock_loss":        run_lock_loss();
+      "pll_dividers":     run_pll_dividers();
+      "soft_reset":       run_soft_reset();
+      default:            fail($sformatf("unknown test %s", test));
     endcase
 
     if (!failed) begin

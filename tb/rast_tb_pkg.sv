@@ -10,7 +10,7 @@ package rast_tb_pkg;
 
   localparam int MAX_STREAM_BEATS = 65536;
   localparam int MAX_PIXEL_BEATS  = 524288;
-  localparam int CONFIG_WORDS     = 32;
+  localparam int CONFIG_WORDS     = 38;
 
   localparam int CFG_STREAM_BEATS = 0;
   localparam int CFG_PIXEL_BEATS  = 1;
@@ -29,6 +29,10 @@ package rast_tb_pkg;
   localparam int CFG_CYCLE_LIMIT  = 29;
   localparam int CFG_WRITE_LIMIT  = 30;
   localparam int CFG_WRITES       = 31;
+  localparam int CFG_REPEAT_FIRST = 32;
+  localparam int CFG_REPEAT_BEATS = 33;
+  localparam int CFG_REPEAT_COUNT = 34;
+  localparam int CFG_PAUSE_BEATS  = 35;
 
   localparam int MAX_WRITES       = 32;
 

@@ -26,6 +26,14 @@ module rast_tb_source
   int          hold_beat;
   int unsigned random_state;
 
+  // A long packet is stored once: from beat repeat_first on, a group of
+  // repeat_beats stored beats is sent repeat_count times. With no group the
+  // stored beats are sent as they are.
+  int          repeat_first;
+  int          repeat_beats;
+  int          repeat_count;
+  logic [67:0] word;
+
   initial begin
     tdata        = '0;
     tvalid       = 1'b0;
@@ -37,6 +45,9 @@ module rast_tb_source
     lead_in      = 1'b0;
     hold_beat    = -1;
     random_state = seed_state(32'h0000_5E65);
+    repeat_first = 0;
+    repeat_beats = 0;
+    repeat_count = 1;
   end
 
   function automatic int unsigned random_next();
@@ -52,25 +63,40 @@ module rast_tb_source
   // Control from the test sequence
   // ---------------------------------------------------------------------------
 
-  task automatic load(string name, int length);
+  task automatic load(string name, int length, int first, int group, int times);
     string path;
     int    file;
+    int    stored;
 
     path = case_file(name, "stream.hex");
     file = $fopen(path, "r");
     if (file == 0) fail($sformatf("cannot read %s", path));
     $fclose(file);
-    if (length < 1 || length > MAX_STREAM_BEATS)
+    stored = length - group * (times - 1);
+    if (stored < 1 || stored > MAX_STREAM_BEATS || first < 0 || first + group > stored)
       fail($sformatf("%s: %0d stream beats is out of range", name, length));
 
     for (int i = 0; i < MAX_STREAM_BEATS; i++) beats[i] = 'x;
     $readmemh(path, beats);
-    if ($isunknown(beats[length - 1]))
-      fail($sformatf("%s holds fewer than %0d beats", path, length));
+    if ($isunknown(beats[stored - 1]))
+      fail($sformatf("%s holds fewer than %0d beats", path, stored));
 
-    case_name = name;
-    count     = length;
+    case_name    = name;
+    count        = length;
+    repeat_first = first;
+    repeat_beats = group;
+    repeat_count = times;
   endtask
+
+  // Stored beat for a stream position
+  function automatic logic [67:0] beat(int position);
+    int repeated;
+
+    repeated = repeat_beats * repeat_count;
+    if (repeat_beats == 0 || position < repeat_first) return beats[position];
+    if (position < repeat_first + repeated) return beats[repeat_first + (position - repeat_first) % repeat_beats];
+    return beats[position - repeated + repeat_beats];
+  endfunction
 
   // After a reset of its own the source sends one lead-in packet before the
   // case, which the block drops while it finds the next frame.
@@ -94,14 +120,14 @@ module rast_tb_source
 
   // Offer the next beat while the clk_pix domain is held in reset
   function automatic void offer();
-    int beat;
-    beat     = (sent < count) ? sent : 0;
+    logic [67:0] offered;
+    offered  = beat((sent < count) ? sent : 0);
     lead_in  = 1'b0;
     running  = 1'b1;
     stopping = 1'b1;
     tvalid   = 1'b1;
-    tdata    = beats[beat][63:0];
-    tlast    = beats[beat][64];
+    tdata    = offered[63:0];
+    tlast    = offered[64];
   endfunction
 
   // Drop the stream at once; only legal while the clk_pix domain is in reset
@@ -135,9 +161,10 @@ module rast_tb_source
         end else if (sent == hold_beat || chance(gap_percent)) begin
           tvalid <= 1'b0;
         end else begin
+          word    = beat(sent);
           tvalid <= 1'b1;
-          tdata  <= beats[sent][63:0];
-          tlast  <= beats[sent][64];
+          tdata  <= word[63:0];
+          tlast  <= word[64];
         end
       end
     end

@@ -146,7 +146,8 @@ Closed:
 - The specification, the interface specification, the PLL data sheet with
   the table of its views (`doc/pll.rst`), the integration notes and the
   review table (`doc/`).
-- The reference model (`model/`) and 21 generated cases (`tests/cases/`).
+- The reference model (`model/`) and 24 generated cases (`tests/cases/`), three
+  of them long packets for DROPPED made by `tests/gen_dropped_cases.py`.
 - The RTL of both levels (`rtl/`), frozen at commit 24f8acb, and the
   testbench (`tb/`), twelve runs, with the whole-frame run
   (`make frame-run`).
