@@ -130,7 +130,12 @@ module rast_binner
   logic [9:0]   entries_base;
   logic [6:0]   paths_base;
   logic [15:0]  received;
+  logic         decided;
   logic [15:0]  path_count;
+  logic         path_first;
+  logic         path_more;
+  logic [15:0]  path_pieces;
+  logic         group_started;
   logic [15:0]  drop_lead;
   logic [17:0]  drop_start;
   logic [15:0]  drop_count;
@@ -252,13 +257,20 @@ module rast_binner
 
   // At an overflow the dropped pieces so far are the groups started in the
   // packet and not yet decided (drop_lead, exact in the counters' modulo
-  // 2^16 difference, since it is a few groups at most), those of the path
-  // decided before the overflowing piece, and a group that starts on this
-  // edge. After it, each started group of the remainder adds one, whatever
-  // it holds, until the packet ends; no beat of the next packet is accepted
-  // before the band is taken. The count saturates only at its end.
-  assign drop_lead  = packet_groups - received;
-  assign drop_start = 18'(drop_lead) + 18'(piece_new_path ? 16'd0 : path_count) + 18'(group_start);
+  // 2^16 difference, since it is a few groups at most) and those of the
+  // path decided before the overflowing piece. After it, each started group
+  // of the remainder adds one, whatever it holds, until the packet ends; no
+  // beat of the next packet is accepted before the band is taken. The count
+  // saturates only at its end.
+  //
+  // The counters take their increments a cycle late, from registers, since
+  // decide arrives late in the cycle and must not reach their carry chains.
+  // received + decided and path_pieces are the counts as of this edge, and
+  // a group that starts on the overflow's edge is added on the next.
+  assign path_pieces = path_first ? 16'd1
+                     : (path_more && path_count != COUNT_MAX) ? path_count + 16'd1 : path_count;
+  assign drop_lead   = packet_groups - received - 16'(decided);
+  assign drop_start  = 18'(drop_lead) + 18'(piece_new_path ? 16'd0 : path_pieces);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -273,7 +285,6 @@ module rast_binner
       entries_base     <= '0;
       paths_base       <= '0;
       received         <= '0;
-      path_count       <= '0;
       drop_count       <= '0;
       path_open        <= 1'b0;
       path_index       <= '0;
@@ -293,6 +304,7 @@ module rast_binner
       if (flush_start) begin
         path_open <= 1'b0;
       end
+      received <= received + 16'(decided);
 
       case (state)
         STATE_IDLE: begin
@@ -321,14 +333,10 @@ module rast_binner
               sort_finished <= 1'b0;
             end
           end else if (decide) begin
-            received <= received + 16'd1;
             if (piece_new_path) begin
               pieces_base  <= pieces;
               entries_base <= entries;
               paths_base   <= paths;
-              path_count   <= 16'd1;
-            end else if (path_count != COUNT_MAX) begin
-              path_count <= path_count + 16'd1;
             end
             if (overflow) begin
               state      <= STATE_DROP;
@@ -360,7 +368,7 @@ module rast_binner
 
         // The rest of the packet is not checked after an overflow
         STATE_DROP: begin
-          if (group_start && drop_count != COUNT_MAX) begin
+          if (group_started && drop_count != COUNT_MAX) begin
             drop_count <= drop_count + 16'd1;
           end
           if (piece_valid && piece_end) begin
@@ -391,6 +399,23 @@ module rast_binner
   assign band_half    = bin_half;
   assign band_entries = entries;
   assign band_paths   = paths;
+
+  // Increments of the piece counts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decided       <= 1'b0;
+      path_first    <= 1'b0;
+      path_more     <= 1'b0;
+      path_count    <= '0;
+      group_started <= 1'b0;
+    end else begin
+      decided       <= decide;
+      path_first    <= decide & piece_new_path;
+      path_more     <= decide & ~piece_new_path;
+      path_count    <= path_pieces;
+      group_started <= group_start;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Dropped pieces
