@@ -339,15 +339,26 @@ top-eco3: top-eco2
 	  --results $(TOP_RESULTS)/5_6_eco.odb \
 	  --run '$(call ECO_STEPS,$(TOP_RESULTS),$(TOP_ROUTE_ORFS),$(TOP_LOGS),5_5_eco.odb,5_6_eco)'
 
+# The last two passes run only where the pass before leaves a repair to do
+# on its own routed figures (eco_clean.py): setup under 0.05 ns or hold
+# under 0.02 ns at a corner, a slew or capacitance violation or a router
+# marker. Otherwise the pass takes its input, and its figures, as they are.
+TOP_REPORTS = $(ORFS_WORK)/reports/sky130hd/rast_top/base
+ECO_CLEAN   = $(PYTHON_EXE) $(HOOKS)/eco_clean.py $(TOP_REPORTS)/$(1)_routed_figures.txt \
+              && cp $(TOP_RESULTS)/$(1).odb $(TOP_RESULTS)/$(2).odb \
+              && cp $(TOP_REPORTS)/$(1)_routed_figures.txt $(TOP_REPORTS)/$(2)_routed_figures.txt
+
 top-eco4: top-eco3
-	$(STAGE) $(STAMPS)/top-eco4 --inputs $(STAMPS)/top-eco3 $(HOOKS)/eco_last.tcl \
+	$(STAGE) $(STAMPS)/top-eco4 --inputs $(STAMPS)/top-eco3 $(HOOKS)/eco_last.tcl $(HOOKS)/eco_clean.py \
 	  --results $(TOP_RESULTS)/5_7_eco.odb \
-	  --run '$(call ECO_STEPS,$(TOP_RESULTS),ECO_USEFUL_SKEW=1 $(TOP_ROUTE_ORFS),$(TOP_LOGS),5_6_eco.odb,5_7_eco,$(ECO_LAST))'
+	  --run '{ $(call ECO_CLEAN,5_6_eco,5_7_eco); } \
+	         || { $(call ECO_STEPS,$(TOP_RESULTS),ECO_USEFUL_SKEW=1 $(TOP_ROUTE_ORFS),$(TOP_LOGS),5_6_eco.odb,5_7_eco,$(ECO_LAST)); }'
 
 top-eco5: top-eco4
-	$(STAGE) $(STAMPS)/top-eco5 --inputs $(STAMPS)/top-eco4 $(HOOKS)/eco_last.tcl \
+	$(STAGE) $(STAMPS)/top-eco5 --inputs $(STAMPS)/top-eco4 $(HOOKS)/eco_last.tcl $(HOOKS)/eco_clean.py \
 	  --results $(TOP_RESULTS)/5_8_eco.odb \
-	  --run '$(call ECO_STEPS,$(TOP_RESULTS),ECO_USEFUL_SKEW=1 $(TOP_ROUTE_ORFS),$(TOP_LOGS),5_7_eco.odb,5_8_eco,$(ECO_LAST))'
+	  --run '{ $(call ECO_CLEAN,5_7_eco,5_8_eco); } \
+	         || { $(call ECO_STEPS,$(TOP_RESULTS),ECO_USEFUL_SKEW=1 $(TOP_ROUTE_ORFS),$(TOP_LOGS),5_7_eco.odb,5_8_eco,$(ECO_LAST)); }'
 
 final: lane-final lane-views top-final
 
