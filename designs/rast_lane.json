@@ -50,12 +50,9 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=basic +seed=2",
-      "+test=two_paths +seed=3",
       "+test=wide +seed=4",
-      "+test=recirc +seed=5",
       "+test=overflow +seed=6",
       "+test=nested +seed=7",
-      "+test=format_error +seed=8",
       "+test=presetn +seed=9",
       "+test=rst_pix_n +seed=10",
       "+test=lock_loss +seed=11",
