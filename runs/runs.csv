@@ -81,3 +81,4 @@ top_capture_route,rast_top,5_3_fillcell,-1.11,-125.47,-0.14,n/a,1,n/a,n/a,n/a
 top_capture_route,rast_top,5_4_eco,-0.24,-0.83,0.08,n/a,0,n/a,n/a,n/a
 top_capture_route,rast_top,5_5_eco,0.02,0.00,0.09,n/a,0,n/a,n/a,n/a
 top_capture_route,rast_top,5_6_eco,0.08,0.00,0.09,n/a,0,n/a,n/a,n/a
+lane_slew_limit,rast_lane,6_final,0.28,0.00,0.04,n/a,0,n/a,n/a,486540

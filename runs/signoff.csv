@@ -1,17 +1,17 @@
 name,figure,value
 rast_lane,bench_cycles_per_pair,64
-rast_lane,cell_area_um2,474128
+rast_lane,cell_area_um2,486540
 rast_lane,core_area_um2,830717
 rast_lane,die_area_um2,850816
 rast_lane,excepted_endpoints,0
 rast_lane,exceptions,4
-rast_lane,hold_slack_ns,0.037717
+rast_lane,hold_slack_ns,0.038162
 rast_lane,period_ns,11.111
-rast_lane,power_mw,35.2308
-rast_lane,setup_slack_ns,0.317201
+rast_lane,power_mw,35.0396
+rast_lane,setup_slack_ns,0.277961
 rast_lane,synth_cells,27079
-rast_lane,timed_endpoints,59856
-rast_lane,wire_length_um,1.4049e+06
+rast_lane,timed_endpoints,59760
+rast_lane,wire_length_um,1.38757e+06
 rast_top,bench_cycles_per_pair,64
 rast_top,cell_area_um2,521030
 rast_top,core_area_um2,1.37642e+07
