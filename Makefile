@@ -210,13 +210,17 @@ top-cts: top-place lane-views
 # tree stage, flat with the routed lanes and the top's placement estimates:
 # every sink 4.9 to 5.3 ns after the PLL pin at ss and every clock pin
 # within 150 ps of slew at tt.
+# TREE_GATE=report routes a top whose tree misses the check, with the
+# check's report kept, where a run is wanted for another reason than the
+# clock budgets; the record of such a run says so.
 TREE_CHECK = scripts/clock_tree_check.sh scripts/clock_tree_check.tcl scripts/flat_timing.sh scripts/flat_load.tcl
+TREE_GATE ?= stop
 
 top-tree-gate: top-cts lane-views
 	$(STAGE) $(STAMPS)/top-tree-gate --inputs $(STAMPS)/top-cts $(STAMPS)/lane-views $(TREE_CHECK) \
 	  --results $(FLOW_BUILD)/clock_tree/tree_stage/clock_tree.rpt \
 	  --run 'bash scripts/clock_tree_check.sh --tree-db $(TOP_RESULTS)/4_cts.odb \
-	           --out $(FLOW_BUILD)/clock_tree/tree_stage'
+	           --out $(FLOW_BUILD)/clock_tree/tree_stage || [ $(TREE_GATE) = report ]'
 
 top-global-route: top-tree-gate
 	$(STAGE) $(STAMPS)/top-global-route --inputs $(STAMPS)/top-cts $(STAMPS)/top-tree-gate $(HOOKS)/route_setup.tcl \
