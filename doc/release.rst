@@ -81,8 +81,11 @@ estimates.
                                                             (``runs/flat_timing_release.txt``)
    Throughput                  at most 64.2 cycles a pair   64.0 (bench, both levels)
    Frame                       1.04 M cycles                1,038,864 cycles, 11.54 ms at 90 MHz
-   Slew, load, clock slew      0.75 ns; the cells' and      within every limit at both levels; clock
-                               macros' limits; 150 ps       pin slew 140.3 ps at tt at the top
+   Slew, load, clock slew      0.75 ns; the cells' and      top within every limit; the lane's
+                               macros' limits; 150 ps       constraints set no transition limit, so
+                                                            it was judged against the cells' 1.5 ns
+                                                            (open, section 4); clock pin slew
+                                                            140.3 ps at tt at the top
    DRC, LVS, antenna, router   clean                        clean at both levels
    IR drop                     VDD and VSS 3% over both     VDD 0.076%, VSS 0.079%, VDDA 0.029%
                                levels, VDDA 2%
@@ -108,6 +111,13 @@ cause and run, and in ``signoff/pending`` where it has a row. In short:
   ``signoff/pending``; the sign-off command does not judge them, so they
   do not bar its release run. clk_pix_out arrives at 1.112 ns, within
   1.2 ns.
+- The lane's slew limit: its constraints set none, so its sign-off held
+  it to the cells' 1.5 ns, not the specification's 0.75 ns. Main's lane
+  sets the limit and meets it (0.683 ns at ss, run lane_slew_limit).
+- DROPPED reads short in a packet of more than 65,535 pieces, and the
+  PLL's dividers and enable change on the same pclk edge when one write
+  sets both. Both are mended on main (interface specification,
+  sections 3.2 and 10.1).
 - Mutant survivors: top 4, 8 and 22 and lane 0 and 14, each argued in
   ``runs/mutants.rst``.
 - The known weaknesses listed in the README.
