@@ -16,12 +16,14 @@ north edge and the eight SRAMs in two rows in the south half. The routed
 lane, `rast_lane`, is shown in `runs/rast_lane_routed.png` (run
 `lane_rebuild_pass`, the same lane as run `lane_eco3_pass`). Both pictures
 were rendered by `scripts/render_layout.py` from the final databases of
-those runs. Release 1.1's lane, routed in run `lane_margin_pass`, is shown in
-`runs/rast_lane_cluster_routed.png`, and its top, placed with the lanes in
-a 2 x 2 cluster and the SRAMs in two columns east of it (run
-`top_capture_route`, the command of `make pictures`), in
-`runs/rast_top_placed.png`, with the lane's placement in
-`runs/rast_lane_placed.png`, all rendered by the same script.
+those runs. Main's lane is shown routed in
+`runs/rast_lane_cluster_routed.png` (run `lane_slew_limit`), and its top,
+with the lanes in a 2 x 2 cluster and the SRAMs in two columns east of it,
+routed before its ECO in `runs/rast_top_columns_routed.png` (run
+`top_drop_count`) and placed in `runs/rast_top_placed.png` (run
+`top_capture_route`, the command of `make pictures`), with the lane's
+placement in `runs/rast_lane_placed.png`, all rendered by the same
+script.
 
 ## Status
 
@@ -37,21 +39,33 @@ floorplan (the plan's section on release 1.1): the lanes in a 2 x 2 cluster
 beside the PLL, the lane's signal pins on one edge and its clock pin facing
 the vertical channel, a lane clock tree of five cells, new lane port
 budgets from the window of 4.8 to 5.5 ns, and the top's trunks, leaves
-and pclk tree rebuilt for the cluster. Main is **not signed off**: its
-lane passes sign-off; the plan's floorplan cannot be routed, and on
-main's floorplan, with the SRAMs in two columns east of the cluster, the
-top passes its tree-stage gate, routes with no overflow and has been
-routed in detail and through two ECO passes (run `top_columns_route`),
-which failed on the SRAM read path that main now places beside the
-macros; that build (run `top_capture_route`) passed its gate and global
-route, and its third ECO pass ended with an estimated setup of +0.077 ns
-at ss and hold of +0.088 ns at ff on its own extraction, with 28 slew misses left and one
-tap group at 5.45 to 5.54 ns against the 5.5 ns cap; its fourth pass
-crashed in OpenROAD's setup repair, once in a pin swap and, started
-again without pin swaps, once in a rebuffer, so its last two ECO passes,
-finish and sign-off have not been run, and the top has not been signed off (Release 1.1 on main,
-below). The RTL is that of commit 24f8acb
-throughout.
+and pclk tree rebuilt for the cluster, with the SRAMs in two columns east
+of the cluster (a departure from the plan, not reviewed). The clock
+budgets of release 1.1 are deferred while three faults are mended on main:
+
+- DROPPED read short in a packet of more than 65,535 pieces (65,471 for
+  66,001 dropped pieces, 0 for one), since it was the difference of two
+  saturating 16-bit counters. The binner now counts the dropped pieces
+  directly and saturates only the count (commits 0ca4732 and ad57fc6).
+- One PLL_CTRL write could change the PLL's dividers and raise its
+  enable on the same pclk edge, with no bound on their skew at the PLL.
+  The enable pin now rises one pclk cycle after EN (commit 0ca4732).
+- The lane's constraints set no slew limit, so the lane was judged
+  against the cells' 1.5 ns. They now set the specification's 0.75 ns
+  (commit d21a182).
+
+The bench runs `dropped_saturate`, `dropped_wrap` and `pll_dividers`, and
+a divider monitor in every run, fail on the previous RTL and pass on
+main's. Both levels were rebuilt from an empty `build/` with `make final`
+on this machine. The lane gives **SIGNOFF PASS** with `--record` (run
+`lane_slew_limit`, commit 50f8fb4, worst slew 0.683 ns at ss).
+The top was rebuilt from the same empty `build/` (run `top_drop_count`,
+commit d5cd309): its tree-stage gate missed inside the lanes only and the
+top was routed past it, detailed routing ended with no violation, and the
+first ECO pass passed its own check with an estimated setup of -0.370 ns
+at ss, hold +0.085 ns at ff and 157 slew misses on its routed
+extraction. Its later ECO passes, finish stage and sign-off had not ended
+when this was written, so main is **not signed off** at the top.
 
 The figures of release 1.0 come from runs `lane_resize_pass` and
 `top_eco5_pass`, whole sign-offs with `--record` of both levels built by
@@ -93,7 +107,7 @@ the top in this README, flat timing included, is an estimate.
 | Skew, clk_pix_out | 0.7 ns, 1.2 ns | skew 0.991 ns, clk_pix_out 1.112 ns | `top_eco5_pass` |
 | Port skew, clock pin slew | 0.3 ns (lane), 0.5 ns (top) at ss; 150 ps at tt | lane 0.093 ns and 107 ps; top 0.357 ns and 140.3 ps | `lane_eco3_pass`, `top_eco5_pass` |
 | Router, antenna, DRC, LVS | clean | clean at both levels | `lane_resize_pass`, `top_eco5_pass` |
-| Slew, load | 0.75 ns, the cells' and macros' limits | within the limits at both levels (top: 0.7533 ns on one pin in run `top_crossing_pass`, 0.859 ns on one in run `top_eco4_pass`, 37 pins up to 1.103 ns in run `top_eco3_pass`) | `lane_resize_pass`, `top_eco5_pass` |
+| Slew, load | 0.75 ns, the cells' and macros' limits | top within the limits (0.7533 ns on one pin in run `top_crossing_pass`, 0.859 ns on one in run `top_eco4_pass`, 37 pins up to 1.103 ns in run `top_eco3_pass`); release 1.0's lane was judged against the cells' 1.5 ns, since its constraints set no limit; main's lane 0.683 ns at ss against 0.75 ns | `lane_resize_pass`, `top_eco5_pass`, `lane_slew_limit` |
 | IR drop | VDD and VSS 3% over both levels (top 2%, lane 1%), VDDA 2% | summed over both levels (`scripts/ir_sum.py`): VDD 0.076%, VSS 0.079%, VDDA 0.029% (top 0.067%, 0.071% and 0.029%; lane 0.009% and 0.008%) | `lane_resize_pass`, `top_eco5_pass` |
 | Scan | eight chains, lockup latch, shift simulation | eight chains through both levels, one lockup latch; random data shifted through all eight on the final netlists of both levels (`scripts/scan_shift.sh`) | `top_eco5_pass` |
 | Power | none given | lane 31.7 mW, top 307.2 mW with the four lanes, at tt on the workload | `lane_resize_pass`, `top_eco5_pass` |
@@ -121,13 +135,14 @@ main's.
 |---|---|---|---|
 | Plan and review (`doc/plan.rst`, `doc/design_review.rst`) | window 4.8 to 5.5 ns, Table 6 derived again, rows D1 to D5 with the runs that cover them | records in 3.2 ns, pix_ready 4.4 ns, outputs 4.0 ns, rst_n 5.0 ns | |
 | Lane pins and tree | signal pins on the north edge in R0, scan at its east end, clk_pix at the middle of the east edge; five cells from the pin to every flop, gates cloned to clusters of seven, ten feeds (a crowded eighth gets one for each sixteenth), middle buffers, branches (small gate clusters on their own) and leaves sized towards the latest feed within slew guards, then the cells above the extreme sinks moved | routed 2.059 to 2.320 ns at ss (spread 0.261 ns against 0.3), every clock pin within 150 ps at tt (140 ps) | `lane_tree_stage`, `lane_branch_pass`, `lane_tree_balance`, `lane_tree_extremes` |
-| Lane sign-off | whole run with `--record`: **SIGNOFF PASS**, 28 checks, on the lane of commit 6760914, and before it on those of commits cf3348b, 8991847 and 56fd138; the first routing failed only on 55 scan_en pins at 1.522 ns of slew | setup +0.317 ns, hold +0.038 ns, 35.2 mW | `lane_tree_extremes`, `lane_tree_balance`, `lane_branch_pass`, `lane_margin_pass`, `lane_cluster_pass` |
+| Lane sign-off | whole run with `--record`: **SIGNOFF PASS**, 28 checks, on the lane of commit 50f8fb4 with the 0.75 ns slew limit (`runs/lane_slew_limit.rst`), and before it, against the cells' 1.5 ns, on those of commits 6760914, cf3348b, 8991847 and 56fd138 | setup +0.278 ns, hold +0.038 ns, worst slew 0.683 ns at ss, 35.0 mW (+0.317 ns, +0.038 ns and 35.2 mW in run `lane_tree_extremes`) | `lane_slew_limit`, `lane_tree_extremes`, `lane_tree_balance`, `lane_branch_pass`, `lane_margin_pass`, `lane_cluster_pass` |
 | Top floorplan | lanes in a 2 x 2 cluster (R0, MY, MX, R180) with 29.9 and 27.2 um channels, 40 um east and 17 um south of the PLL's halo; SRAM rows south of it; the north lanes' scan_out under the vertical channel; every floorplan and scan check passes on the placed top | | `top_tree_gate` |
 | Unit fence | one fence for the binner and command processor by the tile-list SRAM, tried and not adopted | total setup -1,389 ns against -130 ns | `top_unit_fence` |
 | Top clock tree | mux2_8 at the root; lane trunk to four equal arms at the cluster's centre; register trunk down the west strip and along the spine, each node's wire carrying only through buffers and one head for the branch buffers; leaf buffers and cloned clock gates as in the lane under taps of ten leaves; a pclk tree of the same kind; the tree builder no longer run; taps balanced by delay cells, driver sizes and the masters of their last two delay cells | SRAM columns (main): latest group 5.13 ns before any delay cell; sinks 4.954 to 5.244 ns, skew 0.290 ns, lane pins 0.029 ns apart at about 2.95 ns, clk_pix_out 1.198 ns, every clock pin within 150 ps at tt (140 ps) | `top_gate_leaves`, `top_gate_pclk`, `top_gate_arms`, `top_gate_pass`, `top_gate_east_pass`, `top_gate_columns` |
 | Tree-stage gate | **passed** on the plan's rows (`runs/top_gate_pass.rst`) and on main's SRAM columns (runs `top_gate_columns` and `top_columns_route`, and `top_capture_route` with the capture registers beside the SRAMs, `runs/clock_tree_tree_stage.txt`); it failed seven times before on the centred rows, once on the east rows, once on columns 66.5 um apart and once with the tree's target raised to a late tap's 5.16 ns (latest sink 5.358 ns, `runs/top_capture_route.rst`) | main (commit 13b6441): sinks 4.938 to 5.269 ns, skew 0.330 ns, lane pins 0.032 ns apart, clk_pix_out 1.026 ns (1.198 ns before the port buffer was sized, commit 6158c17) against 4.9 to 5.3 ns | `top_tree_gate` to `top_gate_arms`, `top_gate_cluster`, `top_gate_pass`, `top_gate_east`, `top_gate_east_pass`, `top_route_columns_b`, `top_gate_columns`, `top_columns_route`, `top_capture_route` |
 | Top route | with the plan's SRAM rows under the cluster, centred (band of 63.8 um) or flush east (98.3 um, commits 7a1616e and 2a9d7aa; the tree-stage gate passes there), global route overflowed by 31,000 to 39,000 tracks where the record broadcast leaves the band; with the SRAMs in two columns east of the cluster (on main, a departure from the plan not yet reviewed) it ended with 3,727 at 66.5 um between the SRAMs (commit 2a4b0de) and with **no overflow** at 120 um (run `top_route_columns_c`, global route by the flow's step run by hand, antenna repair to 22 violations). Main's floorplan routed in detail in 24.6 minutes with 4 violations left for the ECO (commit 6158c17, run `top_columns_route`); with the SRAMs' capture registers beside the macros (commit a660eda) and the tree's target held at 5.07 ns (commit 13b6441) the gate passed and global route converged again with no overflow (run `top_capture_route`) | columns at 120 um: overflow 0; routed before the ECO, setup -1.526 ns at ss | `top_route_cluster`, `top_gate_east`, `top_gate_east_pass`, `top_route_east`, `top_route_columns_a`, `top_route_columns_b`, `top_route_columns_c`, `top_columns_route`, `top_capture_route` |
 | Routed tree and ECO | routed, the lane arms came out 0.25 to 0.35 ns faster than estimated and a few taps slower: lane pins 2.604 to 2.706 ns (0.10 ns apart), tap groups 4.659 to 5.498 ns; each ECO pass now balances the groups again on its input's extraction (`flow/scripts/eco_clock_balance.tcl`), which brought them to 4.965 to 5.272 ns routed after the first pass. The second pass failed its own check (setup -1.103 to -1.273 ns at ss): the tile-list SRAM's capture registers stood 3 mm from the macro on a half-cycle path, which commit a660eda moves beside the macros. With them there (run `top_capture_route`), detailed routing left setup at -1.106 ns and the first three ECO passes took it to -0.241, +0.022 and +0.077 ns routed (hold +0.088 ns at ff, slew misses 28); one tap group (clk_pix_tap_98, 69 registers) stays at 5.45 to 5.54 ns routed, since its feed net runs 3.1 mm round the SRAM column for 1.3 mm of distance | `top_columns_route` first pass: setup -1.526 to -1.103 ns; `top_capture_route` first pass: -1.106 to -0.241 ns at ss, hold +0.080 ns at ff, slew misses 2,063 to 70 | `top_columns_route`, `top_capture_route` |
+| Top of main's RTL | rebuilt from an empty `build/` with the DROPPED and PLL enable mends and the lane of run `lane_slew_limit`: the tree-stage gate missed inside the lanes only and the top was routed past it (`TREE_GATE=report`), global route left 738 tracks of overflow by the segment store's pins, which detailed routing cleared (0 violations in 48 minutes) | routed before the ECO: setup -2.166 ns at ss, hold -0.441 ns; after the first ECO pass -0.370 ns at ss, hold +0.085 ns at ff, 157 slew misses (estimates) | `top_drop_count` |
 | Top sign-off, release 1.1 | not yet run | | |
 
 Each ECO pass extracts its routed result and fails where it is worse
@@ -148,9 +163,10 @@ Closed:
   review table (`doc/`).
 - The reference model (`model/`) and 24 generated cases (`tests/cases/`), three
   of them long packets for DROPPED made by `tests/gen_dropped_cases.py`.
-- The RTL of both levels (`rtl/`), frozen at commit 24f8acb, and the
-  testbench (`tb/`), twelve runs, with the whole-frame run
-  (`make frame-run`).
+- The RTL of both levels (`rtl/`), frozen at commit 24f8acb and changed
+  since only in the binner's DROPPED count and the PLL enable (commits
+  0ca4732 and ad57fc6), and the testbench (`tb/`), twelve runs, with the
+  whole-frame run (`make frame-run`).
 - In release 1.0 (commit 994cd56), both levels from RTL to GDS with
   `make final`: scan stitching through the
   port buffers, the lane's planned clock tree and its views at three
@@ -204,33 +220,54 @@ Open:
   tree-stage window of 4.9 to 5.3 ns, 0.322 ns of skew, on placement
   estimates (`runs/top_gate_pass.rst`). It stays open, with release
   1.0's figures in `signoff/pending`, until the routed top is signed off.
-- Release 1.1: the top's route, its ECO passes, the finish stage, the
-  top's sign-off, flat timing, the hand-off and the release from an empty
-  `build/` have not been run. The top cannot be routed with the plan's
-  SRAM rows under the cluster: its global route overflows where the
-  record broadcast and the south lanes' pixels leave the band of at most
-  about 100 um that they leave (`runs/top_route_cluster.rst`,
-  `runs/top_route_east.rst`). With the SRAMs in two columns east of the
-  cluster, 120 um apart (on main, a departure from the plan not yet
-  reviewed), global route converges with no overflow and the tree-stage
-  gate passes (`runs/top_route_columns.rst`). Routed in detail (run
-  `top_columns_route`), the tree stood off its estimates and the ECO now
-  balances it again on routed parasitics; the second ECO pass failed on
-  the tile-list SRAM's half-cycle read path, whose capture registers main
-  now places beside the macros (run `top_capture_route`, tree-stage gate
-  passed with sinks at 4.938 to 5.269 ns, global route with no
-  overflow, estimated setup +0.077 ns after three ECO passes). One tap group
-  (clk_pix_tap_98) stays at 5.45 to 5.54 ns routed, over the 5.5 ns
-  cap: its feed from the spine runs 3.1 mm of route round the west SRAM
-  column for 1.3 mm of distance, which the tree stage estimated by the
-  straight length (`runs/top_capture_route.rst`). The last ECO passes,
-  finish, sign-off, flat timing and the own clock check on the routed
-  top are still to be seen.
+- The top of main's changed RTL (run `top_drop_count`): routed with no violation and
+  taken through its first ECO pass (estimated setup -0.370 ns at ss, hold
+  +0.085 ns at ff, 157 slew misses); the routed clock groups stood at
+  4.675 to 6.186 ns before that pass's balance, which left 17 groups
+  outside its tolerance, the latest at 6.025 ns predicted
+  (`runs/top_drop_count.rst`). Its later ECO passes, finish stage, the top's whole sign-off with `--record`, flat timing,
+  the own clock check on the routed top, the hand-off and a release from
+  an empty `build/` have not been run on it.
+- Release 1.1's clock budgets are deferred. Main's floorplan, with the
+  SRAMs in two columns east of the cluster 120 um apart, departs from the
+  plan, whose SRAM rows under the cluster cannot be routed
+  (`runs/top_route_cluster.rst`, `runs/top_route_east.rst`), and has not
+  been reviewed. Its tree-stage gate passed on the lane of run
+  `lane_tree_extremes` (run `top_capture_route`, sinks 4.938 to
+  5.269 ns) and missed inside the lanes on the lane of run
+  `lane_slew_limit` (section on known weaknesses). In run
+  `top_capture_route` one tap group (clk_pix_tap_98) stayed at 5.45 to
+  5.54 ns routed, over the 5.5 ns cap, since its feed ran 3.1 mm of route
+  round the west SRAM column for 1.3 mm of distance
+  (`runs/top_capture_route.rst`); the feed geometry is unchanged.
 - Mutant survivors: top 4, 8 and 22, lane 0 and 14, each argued in
   `runs/mutants.rst`.
 
 ## Known weaknesses
 
+- The lane's slew repair after its clock tree upsized 165 flops of the
+  balanced tree (run `lane_slew_limit`), so at the top's tree stage each
+  lane spreads its flops over 0.319 ns against its 0.3 ns share, and 28
+  lane clock pins stand at up to 152 ps at tt against 150 ps
+  (`runs/clock_tree_tree_stage.txt`). Repairing slew with its margin at
+  placement, ahead of the tree, would keep the tree's loads; it reruns
+  both levels and has not been tried.
+- No bench run reaches the saturation of the dropped count inside a path
+  of 65,531 or more decided pieces (coverage lists that branch of
+  `rast_binner.sv` as never taken), so a hand-made mutant that lets the
+  path count wrap survives. One more long packet would reach it: a path
+  of 65,600 pieces east of the frame, then 257 stored pieces of the same
+  path, for DROPPED 65,535.
+- `pll_en_settled` resets to 1; a mutant resetting it to 0 only starts the
+  PLL one pclk cycle later after presetn, which the interface
+  specification leaves open, and survives.
+- The divider monitor of the bench works at the ports: it takes a
+  clk_pix_out edge within a pclk cycle of a divider-changing PLL_CTRL write
+  as the enable rising with the dividers, which relies on the PLL model
+  starting its output on that edge.
+- The bench's runs take 54 s in all, over the sign-off's aim of 40 s,
+  which slows its gate-level and mutant runs; the two long DROPPED
+  packets take about 15 s each.
 - Release 1.0's clock insertion budget cannot be met with its floorplan
   and lane: the farthest lane pin is 5 mm of route from the PLL (3.3 to
   3.4 ns at ss through the trunk) and its lane tree takes 3.4 to 3.8 ns.
