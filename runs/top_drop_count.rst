@@ -90,17 +90,22 @@ passed its own check (FLW 895)::
 
 .. table:: Table 1 The top's routed figures on the ECO's own extraction
 
-   ======================  ==============  ================  ================
-   Figure                  Before the ECO  After pass 1      top_capture_route
-                                                             after pass 1
-   ======================  ==============  ================  ================
-   Setup at ss             -2.166 ns       -0.370 ns         -0.241 ns
-   Hold at ss              -0.441 ns       +0.339 ns         not recorded
-   Hold at ff              -0.230 ns       +0.085 ns         +0.080 ns
-   Slew violations         1,459           157               70
-   Capacitance violations  10              0                 not recorded
-   Router markers          0               0                 0
-   ======================  ==============  ================  ================
+   ======================  ==============  ============  ============  =================
+   Figure                  Before the ECO  After pass 1  After pass 2  top_capture_route
+                                                                       after pass 2
+   ======================  ==============  ============  ============  =================
+   Setup at ss             -2.166 ns       -0.370 ns     -0.142 ns     +0.022 ns
+   Hold at ss              -0.441 ns       +0.339 ns     +0.421 ns     not recorded
+   Hold at ff              -0.230 ns       +0.085 ns     +0.095 ns     +0.09 ns
+   Slew violations         1,459           157           21            not recorded
+   Capacitance violations  10              0             0             not recorded
+   Router markers          0               0             0             0
+   ======================  ==============  ============  ============  =================
+
+The second pass read the routed clock groups at 4.540 to 5.697 ns on the
+first pass's result, found 45 outside its tolerance, made 44 swaps, added 3 delay cells and left
+the same 17 outside its tolerance; before routing it estimated setup
++0.140 ns at ss. Both passes passed their own checks (FLW 895).
 
 The setup and hold figures rest on the SRAM's typical-only view and are
 estimates. The routed clock groups spread much further than in run
@@ -111,7 +116,7 @@ clock budgets leave open. The cause was not examined in this run.
 5 Not run
 =========
 
-The second ECO pass had started when this record was written; the later
+The third ECO pass had started when this record was written; the later
 passes, the finish stage, the top's sign-off with ``--record``, flat
 timing, the own checks of ``make signoff`` and the routed picture after
 the ECO were not reached. ``runs/rast_top_columns_routed.png`` shows the

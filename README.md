@@ -62,10 +62,10 @@ on this machine. The lane gives **SIGNOFF PASS** with `--record` (run
 The top was rebuilt from the same empty `build/` (run `top_drop_count`,
 commit d5cd309): its tree-stage gate missed inside the lanes only and the
 top was routed past it, detailed routing ended with no violation, and the
-first ECO pass passed its own check with an estimated setup of -0.370 ns
-at ss, hold +0.085 ns at ff and 157 slew misses on its routed
-extraction. Its later ECO passes, finish stage and sign-off had not ended
-when this was written, so main is **not signed off** at the top.
+first two ECO passes passed their own checks, the second with an
+estimated setup of -0.142 ns at ss, hold +0.095 ns at ff and 21 slew
+misses on its routed extraction. Its third pass, finish stage and
+sign-off had not ended when this was written, so main is **not signed off** at the top.
 
 The figures of release 1.0 come from runs `lane_resize_pass` and
 `top_eco5_pass`, whole sign-offs with `--record` of both levels built by
@@ -142,7 +142,7 @@ main's.
 | Tree-stage gate | **passed** on the plan's rows (`runs/top_gate_pass.rst`) and on main's SRAM columns (runs `top_gate_columns` and `top_columns_route`, and `top_capture_route` with the capture registers beside the SRAMs, `runs/clock_tree_tree_stage.txt`); it failed seven times before on the centred rows, once on the east rows, once on columns 66.5 um apart and once with the tree's target raised to a late tap's 5.16 ns (latest sink 5.358 ns, `runs/top_capture_route.rst`) | main (commit 13b6441): sinks 4.938 to 5.269 ns, skew 0.330 ns, lane pins 0.032 ns apart, clk_pix_out 1.026 ns (1.198 ns before the port buffer was sized, commit 6158c17) against 4.9 to 5.3 ns | `top_tree_gate` to `top_gate_arms`, `top_gate_cluster`, `top_gate_pass`, `top_gate_east`, `top_gate_east_pass`, `top_route_columns_b`, `top_gate_columns`, `top_columns_route`, `top_capture_route` |
 | Top route | with the plan's SRAM rows under the cluster, centred (band of 63.8 um) or flush east (98.3 um, commits 7a1616e and 2a9d7aa; the tree-stage gate passes there), global route overflowed by 31,000 to 39,000 tracks where the record broadcast leaves the band; with the SRAMs in two columns east of the cluster (on main, a departure from the plan not yet reviewed) it ended with 3,727 at 66.5 um between the SRAMs (commit 2a4b0de) and with **no overflow** at 120 um (run `top_route_columns_c`, global route by the flow's step run by hand, antenna repair to 22 violations). Main's floorplan routed in detail in 24.6 minutes with 4 violations left for the ECO (commit 6158c17, run `top_columns_route`); with the SRAMs' capture registers beside the macros (commit a660eda) and the tree's target held at 5.07 ns (commit 13b6441) the gate passed and global route converged again with no overflow (run `top_capture_route`) | columns at 120 um: overflow 0; routed before the ECO, setup -1.526 ns at ss | `top_route_cluster`, `top_gate_east`, `top_gate_east_pass`, `top_route_east`, `top_route_columns_a`, `top_route_columns_b`, `top_route_columns_c`, `top_columns_route`, `top_capture_route` |
 | Routed tree and ECO | routed, the lane arms came out 0.25 to 0.35 ns faster than estimated and a few taps slower: lane pins 2.604 to 2.706 ns (0.10 ns apart), tap groups 4.659 to 5.498 ns; each ECO pass now balances the groups again on its input's extraction (`flow/scripts/eco_clock_balance.tcl`), which brought them to 4.965 to 5.272 ns routed after the first pass. The second pass failed its own check (setup -1.103 to -1.273 ns at ss): the tile-list SRAM's capture registers stood 3 mm from the macro on a half-cycle path, which commit a660eda moves beside the macros. With them there (run `top_capture_route`), detailed routing left setup at -1.106 ns and the first three ECO passes took it to -0.241, +0.022 and +0.077 ns routed (hold +0.088 ns at ff, slew misses 28); one tap group (clk_pix_tap_98, 69 registers) stays at 5.45 to 5.54 ns routed, since its feed net runs 3.1 mm round the SRAM column for 1.3 mm of distance | `top_columns_route` first pass: setup -1.526 to -1.103 ns; `top_capture_route` first pass: -1.106 to -0.241 ns at ss, hold +0.080 ns at ff, slew misses 2,063 to 70 | `top_columns_route`, `top_capture_route` |
-| Top of main's RTL | rebuilt from an empty `build/` with the DROPPED and PLL enable mends and the lane of run `lane_slew_limit`: the tree-stage gate missed inside the lanes only and the top was routed past it (`TREE_GATE=report`), global route left 738 tracks of overflow by the segment store's pins, which detailed routing cleared (0 violations in 48 minutes) | routed before the ECO: setup -2.166 ns at ss, hold -0.441 ns; after the first ECO pass -0.370 ns at ss, hold +0.085 ns at ff, 157 slew misses (estimates) | `top_drop_count` |
+| Top of main's RTL | rebuilt from an empty `build/` with the DROPPED and PLL enable mends and the lane of run `lane_slew_limit`: the tree-stage gate missed inside the lanes only and the top was routed past it (`TREE_GATE=report`), global route left 738 tracks of overflow by the segment store's pins, which detailed routing cleared (0 violations in 48 minutes) | routed before the ECO: setup -2.166 ns at ss, hold -0.441 ns; after two ECO passes -0.370 and -0.142 ns at ss, hold +0.085 and +0.095 ns at ff, 157 and 21 slew misses (estimates) | `top_drop_count` |
 | Top sign-off, release 1.1 | not yet run | | |
 
 Each ECO pass extracts its routed result and fails where it is worse
@@ -221,11 +221,12 @@ Open:
   estimates (`runs/top_gate_pass.rst`). It stays open, with release
   1.0's figures in `signoff/pending`, until the routed top is signed off.
 - The top of main's changed RTL (run `top_drop_count`): routed with no violation and
-  taken through its first ECO pass (estimated setup -0.370 ns at ss, hold
-  +0.085 ns at ff, 157 slew misses); the routed clock groups stood at
-  4.675 to 6.186 ns before that pass's balance, which left 17 groups
-  outside its tolerance, the latest at 6.025 ns predicted
-  (`runs/top_drop_count.rst`). Its later ECO passes, finish stage, the top's whole sign-off with `--record`, flat timing,
+  taken through two ECO passes (estimated setup -0.370 and -0.142 ns at
+  ss, hold +0.085 and +0.095 ns at ff, 157 and 21 slew misses); the
+  routed clock groups stood at 4.675 to 6.186 ns before the first pass's
+  balance and at 4.540 to 5.697 ns after it, 17 groups outside the
+  balance's tolerance (`runs/top_drop_count.rst`). Its later ECO passes,
+  finish stage, the top's whole sign-off with `--record`, flat timing,
   the own clock check on the routed top, the hand-off and a release from
   an empty `build/` have not been run on it.
 - Release 1.1's clock budgets are deferred. Main's floorplan, with the
