@@ -108,9 +108,285 @@ proc ::band_macro_name { box } {
   return "a macro"
 }
 
+# Routed graph of a net's wire: points {x y} in database units, each with
+# its neighbours and the Manhattan length to them. Vias join the points of
+# one place, so the layers are not kept.
+proc wire_graph { wire } {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set links [dict create]
+  set last {}
+  while { 1 } {
+    set op [$decoder next]
+    if { $op == $::odb::dbWireDecoder_END_DECODE } {
+      break
+    }
+    if { $op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION
+         || $op == $::odb::dbWireDecoder_SHORT || $op == $::odb::dbWireDecoder_VWIRE } {
+      set last {}
+      continue
+    }
+    if { $op == $::odb::dbWireDecoder_POINT } {
+      set point [lrange [$decoder getPoint] 0 1]
+    } elseif { $op == $::odb::dbWireDecoder_POINT_EXT } {
+      set point [lrange [$decoder getPoint_ext] 0 1]
+    } else {
+      continue
+    }
+    if { ![dict exists $links $point] } {
+      dict set links $point {}
+    }
+    if { $last != {} && $last != $point } {
+      set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+      dict lappend links $point [list $last $length]
+      dict lappend links $last [list $point $length]
+    }
+    set last $point
+  }
+  return $links
+}
+
+# The graph's point nearest a pin
+proc wire_nearest { links iterm } {
+  lassign [$iterm getAvgXY] - x y
+  set best {}
+  set best_length 0
+  foreach point [dict keys $links] {
+    set length [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if { $best == {} || $length < $best_length } {
+      set best $point
+      set best_length $length
+    }
+  }
+  return $best
+}
+
+# Shortest ways over the graph from one point: dict point -> {length previous}
+proc wire_paths { links from } {
+  set done [dict create]
+  set open [dict create $from [list 0 {}]]
+  while { [dict size $open] > 0 } {
+    set point {}
+    dict for {candidate entry} $open {
+      if { $point == {} || [lindex $entry 0] < [lindex [dict get $open $point] 0] } {
+        set point $candidate
+      }
+    }
+    set entry [dict get $open $point]
+    dict unset open $point
+    dict set done $point $entry
+    foreach link [dict get $links $point] {
+      lassign $link next length
+      if { [dict exists $done $next] } {
+        continue
+      }
+      set total [expr {[lindex $entry 0] + $length}]
+      if { ![dict exists $open $next] || $total < [lindex [dict get $open $next] 0] } {
+        dict set open $next [list $total $point]
+      }
+    }
+  }
+  return $done
+}
+
+# A repeater's place, moved off the macros' boxes; a move off one box can
+# land on its neighbour, so the clearing repeats, as in ::band_chain
+proc clear_stop { stop boxes } {
+  for {set round 0} {$round < 4} {incr round} {
+    set cleared [::trunk_clear_of $stop $boxes]
+    if { $cleared == $stop } {
+      break
+    }
+    set stop $cleared
+  }
+  return $stop
+}
+
+# Nets routed far round their straight way
+# A net whose routed wire runs more than 1.8 times its pins' half perimeter
+# was taken round a macro or a congested place, while the pass's repair
+# judged it by a straight estimate, so that it stays over its slew limit.
+# In run top_drop_count the fourth pass left 16 such pins: the eight feed
+# repeaters of clk_pix_trunk_4_2, whose net ran 3,073 um round u_seg_store3
+# into the channel between u_seg_store2 and u_seg_store3 from its east end
+# for 1,101 um of half perimeter (1.05 ns at ss against 0.75 ns), two reset
+# tree nets and four data nets to the SRAMs' capture logic (1,877 to
+# 2,352 um routed for 525 to 701 um), each driver a buf_16 already. Each
+# such net takes a chain of repeaters along its routed way to its farthest
+# load, with the loads within 200 um of that one, in as many equal steps
+# as 1,100 um a step needs: buf_16 on a clock net, as the tree's trunk,
+# buf_8 on others. The repeaters then stand on the way that the router
+# found, and each step is routed on its own.
+proc routed_detour_repeaters { names } {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set boxes [::band_macro_boxes]
+  set added {}
+  set count 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net == "NULL" || [$net getWire] == "NULL" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || [[[$driver getInst] getMaster] isBlock] } {
+      continue
+    }
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] - x y
+      lappend xs $x
+      lappend ys $y
+      if { $iterm != $driver && [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set perimeter [expr {([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) / double($dbu)}]
+    set links [wire_graph [$net getWire]]
+    set routed 0.0
+    dict for {point point_links} $links {
+      foreach link $point_links {
+        set routed [expr {$routed + [lindex $link 1]}]
+      }
+    }
+    set routed [expr {$routed / 2.0 / $dbu}]
+    if { $routed <= 1.8 * $perimeter || $routed <= 800.0 } {
+      continue
+    }
+    set start [wire_nearest $links $driver]
+    set paths [wire_paths $links $start]
+    set far {}
+    set far_length -1
+    foreach iterm $loads {
+      set point [wire_nearest $links $iterm]
+      if { [dict exists $paths $point] && [lindex [dict get $paths $point] 0] > $far_length } {
+        set far $iterm
+        set far_point $point
+        set far_length [lindex [dict get $paths $point] 0]
+      }
+    }
+    if { $far == {} } {
+      utl::warn FLW 844 "$name: no routed way from its driver to a load; left as it is"
+      continue
+    }
+    set length [expr {$far_length / double($dbu)}]
+    set steps [expr {int(ceil($length / 1100.0))}]
+    if { $steps < 2 } {
+      continue
+    }
+    # The way from the driver to the far load (um)
+    set way {}
+    set point $far_point
+    while { $point != {} } {
+      set way [linsert $way 0 [list [expr {[lindex $point 0] / double($dbu)}] [expr {[lindex $point 1] / double($dbu)}]]]
+      set point [lindex [dict get $paths $point] 1]
+    }
+    set stops [lrange [::trunk_walk $way [expr {$length / $steps}]] 1 [expr {$steps - 1}]]
+    lassign [$far getAvgXY] - fx fy
+    set members {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] - x y
+      if { abs($x - $fx) + abs($y - $fy) <= 200.0 * $dbu } {
+        set inst [$iterm getInst]
+        lappend members [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    set master [expr {[$net getSigType] == "CLOCK" ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
+    set downstream $members
+    set chain {}
+    foreach stop [lreverse $stops] {
+      set stop [clear_stop $stop $boxes]
+      set buffer [insert_buffer -buffer_cell $master -load_pins $downstream -location $stop \
+                    -buffer_name routed_detour_repeater_$::band_index -net_name routed_detour_net_$::band_index]
+      incr ::band_index
+      lappend chain [sta::sta_to_db_inst $buffer]
+      set downstream [get_pins -of_objects $buffer -filter "direction == input"]
+    }
+    set added [concat $added $chain]
+    incr count
+    utl::info FLW 845 [format "%s: routed %.0f um for %.0f um of half perimeter, %d of %d loads through %d %s over %.0f um" \
+      $name $routed $perimeter [llength $members] [llength $loads] [llength $chain] \
+      [string map {sky130_fd_sc_hd__ {}} $master] $length]
+  }
+  utl::info FLW 846 "$count nets routed round their straight way, [llength $added] repeaters"
+  return $added
+}
+
+# Lane outputs over a limit
+# A lane's output pin drives the top's net through the lane's own output
+# cell, which the top cannot size. In run top_drop_count the fourth pass's
+# reroutes left u_lane1/pix_data[0] and its eight loads at 0.7502 ns
+# against 0.75 ns at ss, on 181 um of wire. Such a net takes a buf_8 beside
+# the lane's pin, clear of the lane, which takes all its loads.
+proc lane_output_buffers { names } {
+  set block [ord::get_db_block]
+  set boxes [::band_macro_boxes]
+  set added {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver == "NULL" || [[[$driver getInst] getMaster] getName] != "rast_lane" } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { $iterm != $driver && [$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock] } {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    set stop [clear_stop [::band_point $driver] $boxes]
+    set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $loads -location $stop \
+                  -buffer_name lane_output_buffer_$::band_index -net_name lane_output_net_$::band_index]
+    incr ::band_index
+    lappend added [sta::sta_to_db_inst $buffer]
+    utl::info FLW 847 [format "%s: %s/%s takes a buf_8 for %d loads at (%.1f, %.1f) um" \
+      $name [[$driver getInst] getName] [[$driver getMTerm] getName] [llength $loads] {*}$stop]
+  }
+  return $added
+}
+
 set left_nets [find_violating_nets]
 set crossing  [crossing_repeaters [dict keys $left_nets]]
 utl::info FLW 836 "[dict size $left_nets] nets over a limit after the pass, [llength $crossing] repeaters across macros"
+# Nets that the crossing repeaters took are left to them
+set crossed [dict create]
+foreach inst $crossing {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != "NULL" } {
+      dict set crossed [[$iterm getNet] getName] 1
+    }
+  }
+}
+set rest {}
+foreach name [dict keys $left_nets] {
+  set net [$block findNet $name]
+  if { $net == "NULL" || [dict exists $crossed $name] } {
+    continue
+  }
+  set touched 0
+  foreach iterm [$net getITerms] {
+    if { [string match crossing_repeater* [[$iterm getInst] getName]] } {
+      set touched 1
+    }
+  }
+  if { !$touched } {
+    lappend rest $name
+  }
+}
+set crossing [concat $crossing [routed_detour_repeaters $rest] [lane_output_buffers $rest]]
 
 if { [llength $crossing] > 0 } {
   global_connect
