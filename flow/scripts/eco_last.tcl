@@ -319,12 +319,30 @@ proc routed_detour_repeaters { names } {
   return $added
 }
 
-# Lane outputs over a limit
+# Lane outputs over or near a limit
 # A lane's output pin drives the top's net through the lane's own output
 # cell, which the top cannot size. In run top_drop_count the fourth pass's
 # reroutes left u_lane1/pix_data[0] and its eight loads at 0.7502 ns
-# against 0.75 ns at ss, on 181 um of wire. Such a net takes a buf_8 beside
-# the lane's pin, clear of the lane, which takes all its loads.
+# against 0.75 ns at ss, on 181 um of wire, a net within its limit on the
+# pass's input. Such a net, and every lane output over 95% of a limit on
+# this pass's timing, takes a buf_8 beside the lane's pin, clear of the
+# lane, which takes all its loads.
+proc lane_output_nets { } {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] != "rast_lane" } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { [$iterm isOutputSignal] && $net != "NULL" && [$net getSigType] == "SIGNAL"
+           && [limit_ratio [get_nets [$net getName]]] > 0.95 } {
+        lappend names [$net getName]
+      }
+    }
+  }
+  return $names
+}
 proc lane_output_buffers { names } {
   set block [ord::get_db_block]
   set boxes [::band_macro_boxes]
@@ -358,6 +376,34 @@ proc lane_output_buffers { names } {
   return $added
 }
 
+# Legalisation of the cells named in the dict given, every other placed cell
+# locked, with the padding of eco.tcl's own legalisation
+proc legalise_only { moving } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $moving [$inst getName]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  source $::scripts_dir/tie_padding.tcl
+  if { [catch { detailed_placement } message] } {
+    if { $message != "DPL-0033" } {
+      error $message
+    }
+    utl::warn FLW 837 "The legaliser's closing check failed; placement is checked below without padding"
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set_placement_padding -global -left 0 -right 0
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+  check_placement -verbose
+}
+
 set left_nets [find_violating_nets]
 set crossing  [crossing_repeaters [dict keys $left_nets]]
 utl::info FLW 836 "[dict size $left_nets] nets over a limit after the pass, [llength $crossing] repeaters across macros"
@@ -386,39 +432,21 @@ foreach name [dict keys $left_nets] {
     lappend rest $name
   }
 }
-set crossing [concat $crossing [routed_detour_repeaters $rest] [lane_output_buffers $rest]]
+set detour [routed_detour_repeaters $rest]
+set lane_nets [dict create]
+foreach name [concat $rest [lane_output_nets]] {
+  dict set lane_nets $name 1
+}
+set crossing [concat $crossing $detour [lane_output_buffers [dict keys $lane_nets]]]
 
 if { [llength $crossing] > 0 } {
   global_connect
+  # Only the new repeaters move
   set new_insts [dict create]
   foreach inst $crossing {
     dict set new_insts [$inst getName] 1
   }
-  # Only the new repeaters move
-  set locked {}
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] == "PLACED" && ![dict exists $new_insts [$inst getName]] } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  # The padding of eco.tcl's own legalisation
-  set_placement_padding -global \
-    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  source $scripts_dir/tie_padding.tcl
-  if { [catch { detailed_placement } message] } {
-    if { $message != "DPL-0033" } {
-      error $message
-    }
-    utl::warn FLW 837 "The legaliser's closing check failed; placement is checked below without padding"
-  }
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set_placement_padding -global -left 0 -right 0
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-  check_placement -verbose
+  legalise_only $new_insts
 
   # The nets that the repeaters cut lose their wires
   set rewired 0
@@ -433,5 +461,76 @@ if { [llength $crossing] > 0 } {
   }
   utl::info FLW 838 "[llength $crossing] crossing repeaters placed, $rewired more nets to reroute"
   report_figures "Crossing repeaters, before routing"
+
+  # Timing round the new repeaters
+  # The repeaters move clock edges and data arrivals after the pass's own
+  # balance and repair. In run top_drop_count the repeaters on
+  # clk_pix_trunk_4_2's net brought its eight feeds' taps earlier, and the
+  # fourth pass's routed result read setup -0.029 ns at ss and hold
+  # -0.060 ns at ff, against +0.002 and +0.100 ns on its input. Where a
+  # clock net took repeaters, the groups are balanced again; then setup and
+  # hold are repaired with the pass's margins and options, and the nets
+  # over a limit get repair_design, as in eco.tcl. The new and changed cells
+  # are legalised with the rest locked, and every net whose pins changed or
+  # moved since the pass began loses its wire.
+  set before_masters   [dict create]
+  set before_locations [dict create]
+  foreach inst [$block getInsts] {
+    dict set before_masters   [$inst getName] [[$inst getMaster] getName]
+    dict set before_locations [$inst getName] [$inst getLocation]
+  }
+  set clock_repeaters 0
+  foreach inst $detour {
+    if { [[[$inst findITerm A] getNet] getSigType] == "CLOCK" } {
+      incr clock_repeaters
+    }
+  }
+  if { $clock_repeaters > 0 } {
+    source $scripts_dir/eco_clock_balance.tcl
+  }
+  repair_timing_helper -setup {*}$setup_options
+  repair_timing_helper -hold
+  set late_nets [find_violating_nets]
+  if { [dict size $late_nets] > 0 } {
+    repair_nets $late_nets
+  }
+  global_connect
+  set moving [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before_masters $name] || [dict get $before_masters $name] != [[$inst getMaster] getName] } {
+      dict set moving $name 1
+    }
+  }
+  legalise_only $moving
+
+  set changed_insts [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before_masters $name] || [dict get $before_masters $name] != [[$inst getMaster] getName]
+         || [dict get $before_locations $name] != [$inst getLocation] } {
+      dict set changed_insts $name 1
+    }
+  }
+  set rewired 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] == "NULL" } {
+      continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $terms $name] || [dict get $terms $name] != [net_terms $net]}]
+    foreach iterm [$net getITerms] {
+      if { [dict exists $changed_insts [[$iterm getInst] getName]] } {
+        set touched 1
+        break
+      }
+    }
+    if { $touched } {
+      odb::dbWire_destroy [$net getWire]
+      incr rewired
+    }
+  }
+  utl::info FLW 848 "[dict size $changed_insts] cells new, resized or moved round the repeaters, $rewired more nets to reroute"
+  report_figures "Repaired round the repeaters, before routing"
   write_db $::env(RESULTS_DIR)/${eco_stem}_unrouted.odb
 }
