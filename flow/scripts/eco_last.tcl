@@ -214,9 +214,11 @@ proc clear_stop { stop boxes } {
 # 2,352 um routed for 525 to 701 um), each driver a buf_16 already. Each
 # such net takes a chain of repeaters along its routed way to its farthest
 # load, with the loads within 200 um of that one, in as many equal steps
-# as 1,100 um a step needs: buf_16 on a clock net, as the tree's trunk,
-# buf_8 on others. The repeaters then stand on the way that the router
-# found, and each step is routed on its own.
+# as 1,100 um a step needs, buf_8, or on a clock net as many as 1,600 um a
+# step needs, buf_16, as the tree's trunk. The repeaters then stand on the
+# way that the router found, and each step is routed on its own. Each
+# repeater on a clock net delays its taps: two on clk_pix_trunk_4_2's net
+# took its taps' middles from up to 5.699 ns to 5.878 ns at ss.
 proc routed_detour_repeaters { names } {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
@@ -277,7 +279,8 @@ proc routed_detour_repeaters { names } {
       continue
     }
     set length [expr {$far_length / double($dbu)}]
-    set steps [expr {int(ceil($length / 1100.0))}]
+    set clock [expr {[$net getSigType] == "CLOCK"}]
+    set steps [expr {int(ceil($length / ($clock ? 1600.0 : 1100.0)))}]
     if { $steps < 2 } {
       continue
     }
@@ -298,7 +301,7 @@ proc routed_detour_repeaters { names } {
         lappend members [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
       }
     }
-    set master [expr {[$net getSigType] == "CLOCK" ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
+    set master [expr {$clock ? "sky130_fd_sc_hd__buf_16" : "sky130_fd_sc_hd__buf_8"}]
     set downstream $members
     set chain {}
     foreach stop [lreverse $stops] {
@@ -469,7 +472,7 @@ if { [llength $crossing] > 0 } {
   # fourth pass's routed result read setup -0.029 ns at ss and hold
   # -0.060 ns at ff, against +0.002 and +0.100 ns on its input. Where a
   # clock net took repeaters, the groups are balanced again; then setup and
-  # hold are repaired with the pass's margins and options, and the nets
+  # hold are repaired with the pass's options, and the nets
   # over a limit get repair_design, as in eco.tcl. The new and changed cells
   # are legalised with the rest locked, and every net whose pins changed or
   # moved since the pass began loses its wire.
@@ -488,6 +491,12 @@ if { [llength $crossing] > 0 } {
   if { $clock_repeaters > 0 } {
     source $scripts_dir/eco_clock_balance.tcl
   }
+  # Setup is repaired here to a margin of 0.05 ns, not the pass's 0.3 ns:
+  # at 0.3 ns the repair changed paths that the repeaters had not touched,
+  # whose rerouted nets came out longer than estimated (band_repeater_2569496's
+  # net from 631 to 1,284 um), and u_bcast0/out_valid read -0.125 ns at ss
+  # routed against +0.150 ns estimated.
+  set ::env(SETUP_SLACK_MARGIN) 0.05
   repair_timing_helper -setup {*}$setup_options
   repair_timing_helper -hold
   set late_nets [find_violating_nets]
