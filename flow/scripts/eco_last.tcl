@@ -28,9 +28,16 @@
 # segmentation fault in the incremental global route of a pin swap
 # (rsz::SwapPinsMove, grt::GlobalRouter::addDirtyNet; OpenROAD issue 10031
 # reports the same move crashing), and again without pin swaps in a
-# rebuffer (rsz::Rebuffer, GlobalRouter::getPinGridPositions). Sizing and
-# cloning remain, which the last passes' few paths need.
+# rebuffer (rsz::Rebuffer, GlobalRouter::getPinGridPositions). Sizing
+# remains, which the last passes' few paths need.
+#
+# Nor does it clone gates here. In run top_drop_count the fourth pass's
+# repair cloned 4 gates, and band_repeater_2569496's net, left with 8 of its
+# 13 loads, rerouted from 631 to 1,284 um: u_bcast0/out_valid read -0.125
+# and -0.037 ns at ss routed in two tries against +0.150 ns estimated, on
+# an input at +0.002 ns.
 set ::env(SKIP_PIN_SWAP) 1
+set ::env(SKIP_GATE_CLONING) 1
 set ::env(ECO_SKIP_BUFFERING) 1
 source [file join [file dirname [file normalize [info script]]] eco.tcl]
 
@@ -491,11 +498,10 @@ if { [llength $crossing] > 0 } {
   if { $clock_repeaters > 0 } {
     source $scripts_dir/eco_clock_balance.tcl
   }
-  # Setup is repaired here to a margin of 0.05 ns, not the pass's 0.3 ns:
-  # at 0.3 ns the repair changed paths that the repeaters had not touched,
-  # whose rerouted nets came out longer than estimated (band_repeater_2569496's
-  # net from 631 to 1,284 um), and u_bcast0/out_valid read -0.125 ns at ss
-  # routed against +0.150 ns estimated.
+  # Setup is repaired here to a margin of 0.05 ns, not the pass's 0.3 ns,
+  # so that the round changes only paths that the repeaters made short: at
+  # 0.3 ns it changed 68 cells and rerouted 85 nets (14 and 14 at 0.05 ns),
+  # each such net timed by an estimate until it is routed.
   set ::env(SETUP_SLACK_MARGIN) 0.05
   repair_timing_helper -setup {*}$setup_options
   repair_timing_helper -hold
