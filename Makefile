@@ -271,7 +271,11 @@ top-final: top-eco5
 # had not changed: it judges unchanged nets by its input's extraction, on
 # which the net was within its limit, while 33 nets rerouted beside it. A
 # fifth pass, the same as the fourth, repairs that result on its own
-# extraction; its last pass feeds the top's finish stage.
+# extraction; its last pass feeds the top's finish stage. The last passes
+# also put repeaters along the routed way of a net left over a limit that
+# the router took far round its straight way, give a lane output over 95%
+# of a limit a buffer beside its pin, balance and repair timing again round
+# those cells, and repair setup without gate cloning (run top_drop_count).
 # Every pass first brings each clk_pix group's middle back to
 # TOP_CLOCK_TARGET on its input's extraction (eco_clock_balance.tcl): the
 # routed top of commit 6158c17 had its lane pins at 2.60 to 2.71 ns against

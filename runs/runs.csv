@@ -87,3 +87,6 @@ top_drop_count,rast_top,5_1_grt,n/a,n/a,n/a,738,n/a,n/a,n/a,n/a
 top_drop_count,rast_top,5_3_fillcell,-2.17,-69.10,-0.44,n/a,0,n/a,n/a,n/a
 top_drop_count,rast_top,5_4_eco,-0.37,n/a,0.08,n/a,0,n/a,n/a,n/a
 top_drop_count,rast_top,5_5_eco,-0.14,n/a,0.10,n/a,0,n/a,n/a,n/a
+top_drop_count,rast_top,5_6_eco,0.00,n/a,0.10,n/a,0,n/a,n/a,n/a
+top_drop_count,rast_top,5_7_eco,0.07,n/a,0.10,n/a,0,n/a,n/a,n/a
+top_drop_count,rast_top,6_final,0.07,0.00,0.10,n/a,0,n/a,n/a,556050

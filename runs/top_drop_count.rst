@@ -8,8 +8,9 @@ Top rebuilt with the DROPPED and PLL enable mends
 Run top_drop_count is ``make final`` on this machine from an empty
 ``build/``, with the RTL of commit ad57fc6 (the binner's dropped count and
 the PLL enable), the lane of run lane_slew_limit and the flow of commit
-d5cd309. It was started with ``TREE_GATE=report`` after its tree-stage
-gate failed (section 2).
+d5cd309 up to its third ECO pass, of commit 5bb22b7 from its fourth (which
+changed only ``flow/scripts/eco_last.tcl``). It was started with
+``TREE_GATE=report`` after its tree-stage gate failed (section 2).
 
 1 RTL timing
 ============
@@ -90,35 +91,139 @@ passed its own check (FLW 895)::
 
 .. table:: Table 1 The top's routed figures on the ECO's own extraction
 
-   ======================  ==============  ============  ============  =================
-   Figure                  Before the ECO  After pass 1  After pass 2  top_capture_route
-                                                                       after pass 2
-   ======================  ==============  ============  ============  =================
-   Setup at ss             -2.166 ns       -0.370 ns     -0.142 ns     +0.022 ns
-   Hold at ss              -0.441 ns       +0.339 ns     +0.421 ns     not recorded
-   Hold at ff              -0.230 ns       +0.085 ns     +0.095 ns     +0.09 ns
-   Slew violations         1,459           157           21            not recorded
-   Capacitance violations  10              0             0             not recorded
-   Router markers          0               0             0             0
-   ======================  ==============  ============  ============  =================
+   ======================  ==============  ============  ============  ============  ============
+   Figure                  Before the ECO  After pass 1  After pass 2  After pass 3  After pass 4
+   ======================  ==============  ============  ============  ============  ============
+   Setup at ss             -2.166 ns       -0.370 ns     -0.142 ns     +0.002 ns     +0.070 ns
+   Hold at ss              -0.441 ns       +0.339 ns     +0.421 ns     +0.421 ns     +0.421 ns
+   Hold at ff              -0.230 ns       +0.085 ns     +0.095 ns     +0.100 ns     +0.100 ns
+   Slew violations         1,459           157           21            18            0
+   Capacitance violations  10              0             0             0             0
+   Router markers          0               0             0             0             0
+   ======================  ==============  ============  ============  ============  ============
 
-The second pass read the routed clock groups at 4.540 to 5.697 ns on the
-first pass's result, found 45 outside its tolerance, made 44 swaps, added 3 delay cells and left
-the same 17 outside its tolerance; before routing it estimated setup
-+0.140 ns at ss. Both passes passed their own checks (FLW 895).
+Run top_capture_route read +0.022 ns of setup and +0.09 ns of hold at ff
+after its second pass. The second pass read the routed clock groups at
+4.540 to 5.697 ns on the first pass's result, found 45 outside its
+tolerance, made 44 swaps, added 3 delay cells and left the same 17
+outside its tolerance; before routing it estimated setup +0.140 ns at ss.
+The third pass found 19 groups outside, made 9 swaps, added 2 delay cells
+and left 14 (middles 5.021 to 5.702 ns). Passes 1 to 3 ran the flow of
+commit d5cd309 and passed their own checks (FLW 895).
 
 The setup and hold figures rest on the SRAM's typical-only view and are
-estimates. The routed clock groups spread much further than in run
-top_capture_route (4.659 to 5.498 ns there): 17 tap groups stayed outside
-the balance's tolerance, up to 6.025 ns predicted, which the deferred
-clock budgets leave open. The cause was not examined in this run.
+estimates.
 
-5 Not run
-=========
+5 The fourth pass
+=================
 
-The third ECO pass had started when this record was written; the later
-passes, the finish stage, the top's sign-off with ``--record``, flat
-timing, the own checks of ``make signoff`` and the routed picture after
-the ECO were not reached. ``runs/rast_top_columns_routed.png`` shows the
-routed top before its ECO (``5_route.odb``), rendered by
-``scripts/render_layout.py``.
+The fourth pass (``make top-eco4``, ``flow/scripts/eco_last.tcl``) ran five
+times on the third pass's result, each time from the same input, with the
+changes below; the first four failed the pass's own check (FLW 890), which
+holds each figure of the routed result to the input's.
+
+.. table:: Table 2 The tries of the fourth pass, routed on their own extraction
+
+   =====  ========  ==============================================  =========  =========  =====
+   Try    Commit    Change                                          Setup ss   Hold ff    Slew
+   =====  ========  ==============================================  =========  =========  =====
+   1      d5cd309   as the flow stood                               +0.016 ns  +0.100 ns  24
+   2      b13b3f4   repeaters along the routed way of detoured      -0.029 ns  -0.060 ns  9
+                    nets; a buffer beside a lane output over a
+                    limit
+   3      76649ee   clock groups balanced again, setup and hold     -0.125 ns  +0.097 ns  11
+                    repaired round the repeaters; lane outputs
+                    over 95% of a limit buffered
+   4      1d1ce32   one repeater for each 1,600 um of a clock       -0.037 ns  +0.100 ns  0
+                    net; setup repaired to 0.05 ns round them
+   5      5bb22b7   no gate cloning in the pass's setup repair      +0.070 ns  +0.100 ns  0
+   =====  ========  ==============================================  =========  =========  =====
+
+In the first try 16 pins stayed over 0.75 ns at ss on nets that the router
+had taken round the SRAM column, each driven by a buf_16 already, which
+the pass's repair judges by straight estimates: the eight feed repeaters
+of clk_pix_trunk_4_2 (its net 3,073 um for 1,101 um of half perimeter, at
+1.05 ns), two reset-tree nets and four nets to the SRAMs' capture logic
+(1,877 to 2,352 um routed for 525 to 701 um), and the reroutes brought
+u_lane1/pix_data[0] and its eight loads to 0.7502 ns. The pass now reads
+each such net's routed wire and puts repeaters along the way from its
+driver to its farthest load (FLW 845): in the fifth try 7 nets and 8
+repeaters, one buf_16 on the trunk's net, and buf_8 beside 9 lane output
+pins (FLW 847). Each repeater on the trunk's net delays its taps: with
+two (second and third tries) the latest group middle rose from 5.699 to
+5.878 ns; with one (fifth try) the eight taps behind it moved from 5.16 to
+5.35 ns to 5.29 to 5.48 ns, estimated before routing, and clk_pix_tap_88
+stayed the latest at 5.699 ns.
+
+The setup misses of the third and fourth tries were one endpoint,
+u_bcast0/out_valid, at -0.125 and -0.037 ns against +0.150 ns estimated:
+the pass's setup repair had cloned 4 gates, and band_repeater_2569496's
+net, left with 8 of its 13 loads, rerouted from 631 to 1,284 um. Without
+cloning (fifth try) the pass passed its check: setup +0.070 ns at ss, hold
++0.100 ns at ff, no slew, capacitance or router miss. The fifth pass
+(``make top-eco5``) then took its input as it stood (``eco_clean.py``), and
+the finish stage read 5_8_eco.odb.
+
+6 Late clock groups
+===================
+
+Fourteen tap groups stay late after every pass, at up to 5.70 ns against
+the balance's target of 5.07 ns, since no swap makes them earlier. Their
+routed feeds were read from 5_5_eco.odb by a session kept outside the
+repository: the router took them round the ends of the SRAM column past
+the crowded mouths of its channels, the same mouths where global route
+overflowed (section 3).
+
+- clk_pix_trunk_4_2 at (2175, 1564) um drives eight feed repeaters at x
+  3,236 to 3,259 um in the channel between u_seg_store2 and u_seg_store3.
+  Its net runs east at y 1,571 um, north at x 2,880 um above
+  u_seg_store3, east to x 3,630 um, south past the column's east end and
+  west into the channel: 3,073 um for 1,101 um of half perimeter. Its
+  sibling clk_pix_trunk_4_1 reaches the same channel straight, hopping
+  the mouth on met5. The taps behind it (clk_pix_tap_103 to _110) stood at
+  5.16 to 5.35 ns on the third pass's result, 5.29 to 5.48 ns with the
+  fourth pass's repeater (estimated before routing).
+- clk_pix_tap_88 (5.70 ns), in the channel between u_seg_store0 and
+  u_seg_store1, is fed from x 2,898 um at the column's west edge; the feed
+  runs south to y 20 um under u_seg_store0, east to x 3,650 um and back
+  west into the channel: 2,415 um for 495 um of distance.
+- clk_pix_tap_109's feed stands in the channel above u_seg_store2 and
+  reaches its tap in the channel below it round the macro: 1,307 um for
+  595 um.
+
+The tree puts feed repeaters for taps in one channel in another, and the
+channels' west mouths are full of the SRAMs' own nets (seg_wdata0,
+hdr_wdata0, list_wdata0 and the capture logic's). Feeding each channel's
+taps from a node at its own mouth, or over the column on met5, was not
+tried: the clock budgets are deferred on main.
+
+7 Finish and sign-off
+=====================
+
+The finish stage read 5_8_eco.odb, the fourth pass's result. The top's
+whole sign-off, ``signoff run signoff/rast_top.toml --record -j 8`` at
+commit 109a539, gave **SIGNOFF PASS rast_top: 30 passed** (not applicable:
+frozen, rebuilt, faults, record) in 4,463 s, with the lane's run
+lane_slew_limit as its levels check::
+
+   PASS  slack        66 of 66 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  clocks       18 of 18 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          11 of 11 items passed
+   figures: synth_cells=29806 cell_area_um2=5.5605e+05 wire_length_um=4.873e+06
+     power_mw=339.4 setup_slack_ns=0.065033 hold_slack_ns=0.10016
+     timed_endpoints=65782 excepted_endpoints=15268
+
+   slew/func/ss_100C_1v60: 0 pins over; worst u_seg_store3/u_macro/addr0[4] 0.7468 ns (at most 0.75)
+   capacitance/func/ss_100C_1v60: 0 pins over; worst u_dispatch/u_wind/_5178_/Y 7.101 fF (at most 18.32)
+   clock slew/func/tt_025C_1v80: 133.9 ps (at most 150); 0 of 7031 pins over
+   port_skew/func/ss_100C_1v60/clk_pix: 0.15391 ns (at most 0.5)
+   ir: 0.0747% (1.344 mV)
+
+runs/signoff.csv takes its 14 figures. The setup and hold figures rest on
+the SRAM's typical-only view and are estimates. The worst slew stands
+3.2 ps inside the limit on an SRAM address pin.
+
+``runs/rast_top_columns_routed.png`` shows the finished top
+(``6_final.odb``), rendered by ``scripts/render_layout.py``.

@@ -19,8 +19,8 @@ were rendered by `scripts/render_layout.py` from the final databases of
 those runs. Main's lane is shown routed in
 `runs/rast_lane_cluster_routed.png` (run `lane_slew_limit`), and its top,
 with the lanes in a 2 x 2 cluster and the SRAMs in two columns east of it,
-routed before its ECO in `runs/rast_top_columns_routed.png` (run
-`top_drop_count`) and placed in `runs/rast_top_placed.png` (run
+finished after its ECO in `runs/rast_top_columns_routed.png` (run
+`top_drop_count`, `6_final.odb`) and placed in `runs/rast_top_placed.png` (run
 `top_capture_route`, the command of `make pictures`), with the lane's
 placement in `runs/rast_lane_placed.png`, all rendered by the same
 script.
@@ -57,15 +57,23 @@ budgets of release 1.1 are deferred while three faults are mended on main:
 The bench runs `dropped_saturate`, `dropped_wrap` and `pll_dividers`, and
 a divider monitor in every run, fail on the previous RTL and pass on
 main's. Both levels were rebuilt from an empty `build/` with `make final`
-on this machine. The lane gives **SIGNOFF PASS** with `--record` (run
-`lane_slew_limit`, commit 50f8fb4, worst slew 0.683 ns at ss).
-The top was rebuilt from the same empty `build/` (run `top_drop_count`,
-commit d5cd309): its tree-stage gate missed inside the lanes only and the
-top was routed past it, detailed routing ended with no violation, and the
-first two ECO passes passed their own checks, the second with an
-estimated setup of -0.142 ns at ss, hold +0.095 ns at ff and 21 slew
-misses on its routed extraction. Its third pass, finish stage and
-sign-off had not ended when this was written, so main is **not signed off** at the top.
+on this machine, and both give **SIGNOFF PASS** with `--record`:
+
+- the lane (run `lane_slew_limit`, commit 50f8fb4): 28 checks, worst slew
+  0.683 ns at ss against 0.75 ns;
+- the top (run `top_drop_count`, sign-off at commit 109a539, its flow of
+  commit d5cd309 up to the third ECO pass and of commit 5bb22b7 from the
+  fourth): 30 checks, estimated setup +0.065 ns and hold +0.100 ns at
+  worst over its modes and corners, worst slew 0.7468 ns at ss on
+  u_seg_store3/u_macro/addr0[4] against 0.75 ns, clock pin slew 133.9 ps
+  at tt, DRC, LVS, IR (0.075%) and antenna clean, 339.4 mW
+  (`runs/top_drop_count.rst`).
+
+The top's tree-stage gate missed inside the lanes only, and the top was
+routed past it (`TREE_GATE=report`). Its clock budgets, insertion 5.5 ns
+and skew 0.7 ns, stay open with release 1.1's (`signoff/pending`). The
+own checks of `make signoff` on these two runs are given in the run's
+record.
 
 The figures of release 1.0 come from runs `lane_resize_pass` and
 `top_eco5_pass`, whole sign-offs with `--record` of both levels built by
@@ -142,15 +150,16 @@ main's.
 | Tree-stage gate | **passed** on the plan's rows (`runs/top_gate_pass.rst`) and on main's SRAM columns (runs `top_gate_columns` and `top_columns_route`, and `top_capture_route` with the capture registers beside the SRAMs, `runs/clock_tree_tree_stage.txt`); it failed seven times before on the centred rows, once on the east rows, once on columns 66.5 um apart and once with the tree's target raised to a late tap's 5.16 ns (latest sink 5.358 ns, `runs/top_capture_route.rst`) | main (commit 13b6441): sinks 4.938 to 5.269 ns, skew 0.330 ns, lane pins 0.032 ns apart, clk_pix_out 1.026 ns (1.198 ns before the port buffer was sized, commit 6158c17) against 4.9 to 5.3 ns | `top_tree_gate` to `top_gate_arms`, `top_gate_cluster`, `top_gate_pass`, `top_gate_east`, `top_gate_east_pass`, `top_route_columns_b`, `top_gate_columns`, `top_columns_route`, `top_capture_route` |
 | Top route | with the plan's SRAM rows under the cluster, centred (band of 63.8 um) or flush east (98.3 um, commits 7a1616e and 2a9d7aa; the tree-stage gate passes there), global route overflowed by 31,000 to 39,000 tracks where the record broadcast leaves the band; with the SRAMs in two columns east of the cluster (on main, a departure from the plan not yet reviewed) it ended with 3,727 at 66.5 um between the SRAMs (commit 2a4b0de) and with **no overflow** at 120 um (run `top_route_columns_c`, global route by the flow's step run by hand, antenna repair to 22 violations). Main's floorplan routed in detail in 24.6 minutes with 4 violations left for the ECO (commit 6158c17, run `top_columns_route`); with the SRAMs' capture registers beside the macros (commit a660eda) and the tree's target held at 5.07 ns (commit 13b6441) the gate passed and global route converged again with no overflow (run `top_capture_route`) | columns at 120 um: overflow 0; routed before the ECO, setup -1.526 ns at ss | `top_route_cluster`, `top_gate_east`, `top_gate_east_pass`, `top_route_east`, `top_route_columns_a`, `top_route_columns_b`, `top_route_columns_c`, `top_columns_route`, `top_capture_route` |
 | Routed tree and ECO | routed, the lane arms came out 0.25 to 0.35 ns faster than estimated and a few taps slower: lane pins 2.604 to 2.706 ns (0.10 ns apart), tap groups 4.659 to 5.498 ns; each ECO pass now balances the groups again on its input's extraction (`flow/scripts/eco_clock_balance.tcl`), which brought them to 4.965 to 5.272 ns routed after the first pass. The second pass failed its own check (setup -1.103 to -1.273 ns at ss): the tile-list SRAM's capture registers stood 3 mm from the macro on a half-cycle path, which commit a660eda moves beside the macros. With them there (run `top_capture_route`), detailed routing left setup at -1.106 ns and the first three ECO passes took it to -0.241, +0.022 and +0.077 ns routed (hold +0.088 ns at ff, slew misses 28); one tap group (clk_pix_tap_98, 69 registers) stays at 5.45 to 5.54 ns routed, since its feed net runs 3.1 mm round the SRAM column for 1.3 mm of distance | `top_columns_route` first pass: setup -1.526 to -1.103 ns; `top_capture_route` first pass: -1.106 to -0.241 ns at ss, hold +0.080 ns at ff, slew misses 2,063 to 70 | `top_columns_route`, `top_capture_route` |
-| Top of main's RTL | rebuilt from an empty `build/` with the DROPPED and PLL enable mends and the lane of run `lane_slew_limit`: the tree-stage gate missed inside the lanes only and the top was routed past it (`TREE_GATE=report`), global route left 738 tracks of overflow by the segment store's pins, which detailed routing cleared (0 violations in 48 minutes) | routed before the ECO: setup -2.166 ns at ss, hold -0.441 ns; after two ECO passes -0.370 and -0.142 ns at ss, hold +0.085 and +0.095 ns at ff, 157 and 21 slew misses (estimates) | `top_drop_count` |
-| Top sign-off, release 1.1 | not yet run | | |
+| Top of main's RTL | rebuilt from an empty `build/` with the DROPPED and PLL enable mends and the lane of run `lane_slew_limit`: the tree-stage gate missed inside the lanes only and the top was routed past it (`TREE_GATE=report`), global route left 738 tracks of overflow by the segment store's pins, which detailed routing cleared (0 violations in 48 minutes); four ECO passes, the fourth in five tries (repeaters along the routed way of nets that the router took round the SRAM column, buffers beside lane outputs near their limit, timing repaired round them, no gate cloning), the fifth not needed | routed before the ECO: setup -2.166 ns at ss, hold -0.441 ns; after the passes -0.370, -0.142, +0.002 and +0.070 ns at ss, hold +0.085 to +0.100 ns at ff, 157, 21, 18 and 0 slew misses (estimates); tap groups late by up to 0.63 ns, from feeds routed round the SRAM column | `top_drop_count` |
+| Top sign-off, main | whole run with `--record`: **SIGNOFF PASS**, 30 checks, on the top of run `top_drop_count` (clock budgets deferred, `signoff/pending`) | setup +0.065 ns, hold +0.100 ns, worst slew 0.7468 ns at ss, 339.4 mW | `top_drop_count` |
 
 Each ECO pass extracts its routed result and fails where it is worse
 than its input (`flow/scripts/eco_check.tcl`): on run `top_columns_route`
 it passed the first pass and failed the second (FLW 890, setup -1.103 to
 -1.273 ns at ss). Also on main and not yet run on a finished top: the ECO
 no longer moves clock pins for slew and keeps its clock delay cells
-inside the window, and the hand-off views no longer count the top's own
+inside the window (both run on main's top in run `top_drop_count`, which
+did not judge the window), and the hand-off views no longer count the top's own
 port nets at the reader's load and fail on any arc more than 0.010 ns
 optimistic against flat timing.
 
@@ -218,17 +227,16 @@ Open:
   best figures are in Table 1. Release 1.1's cluster and trees pass the
   top's tree-stage gate on main: sinks at 4.934 to 5.255 ns against the
   tree-stage window of 4.9 to 5.3 ns, 0.322 ns of skew, on placement
-  estimates (`runs/top_gate_pass.rst`). It stays open, with release
-  1.0's figures in `signoff/pending`, until the routed top is signed off.
-- The top of main's changed RTL (run `top_drop_count`): routed with no violation and
-  taken through two ECO passes (estimated setup -0.370 and -0.142 ns at
-  ss, hold +0.085 and +0.095 ns at ff, 157 and 21 slew misses); the
-  routed clock groups stood at 4.675 to 6.186 ns before the first pass's
-  balance and at 4.540 to 5.697 ns after it, 17 groups outside the
-  balance's tolerance (`runs/top_drop_count.rst`). Its later ECO passes,
-  finish stage, the top's whole sign-off with `--record`, flat timing,
-  the own clock check on the routed top, the hand-off and a release from
-  an empty `build/` have not been run on it.
+  estimates (`runs/top_gate_pass.rst`). It stays open in
+  `signoff/pending`: main's routed top (run `top_drop_count`) passes
+  sign-off with its tap groups at up to 5.70 ns on the ECO's extraction.
+- Main's top (run `top_drop_count`) gives SIGNOFF PASS with `--record`,
+  but no release has been made of it: the hand-off views, a release run
+  with `--release` from a clean tree and a repeat from an empty `build/`
+  have not been run on it. Its 14 late tap groups (up to 5.70 ns at ss
+  against the balance's target of 5.07 ns) come from feed and trunk nets
+  that the router took round the ends of the SRAM column past the crowded
+  mouths of its channels (`runs/top_drop_count.rst`, section 6).
 - Release 1.1's clock budgets are deferred. Main's floorplan, with the
   SRAMs in two columns east of the cluster 120 um apart, departs from the
   plan, whose SRAM rows under the cluster cannot be routed
@@ -305,10 +313,18 @@ Open:
   reroute can leave a net over the slew limit that the pass judged only
   by its input's extraction, as the fourth did (`runs/top_eco5_pass.rst`).
   Each pass now checks its routed result against its input
-  (`eco_check.tcl`), which no routed top has yet run.
-- `eco_last.tcl` repeats the legalisation block of `eco.tcl` for its own
-  repeaters. It was kept apart so that the earlier passes' inputs stayed
-  unchanged.
+  (`eco_check.tcl`); on run `top_drop_count` it failed the fourth pass
+  four times, on slew and then on setup or hold, before the last passes
+  were changed (`runs/top_drop_count.rst`, section 5).
+- `eco_last.tcl` repeats the legalisation and rewire blocks of `eco.tcl`
+  for its own repeaters and the repair round after them. It was kept apart
+  so that the earlier passes' inputs stayed unchanged.
+- The last passes' routed-way repeaters delay a clock net's taps: one
+  buf_16 on clk_pix_trunk_4_2's net moved its eight taps from 5.16 to
+  5.35 ns to 5.29 to 5.48 ns at ss, estimated before routing, where a feed
+  along the channel's own mouth would make them earlier. The fourth pass
+  took five tries on run `top_drop_count`; each failed try is in its
+  record (Table 2).
 - Nets whose loads lie across the lane cluster get buf_8 repeaters round
   it or through its channels (`band_repeaters.tcl`) before global route
   and in each ECO pass. On the placement of commit 63cee6a the 17 um
