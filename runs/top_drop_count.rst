@@ -227,3 +227,35 @@ the SRAM's typical-only view and are estimates. The worst slew stands
 
 ``runs/rast_top_columns_routed.png`` shows the finished top
 (``6_final.odb``), rendered by ``scripts/render_layout.py``.
+
+8 Own checks
+============
+
+The own checks of ``make signoff`` ran on this run and lane_slew_limit::
+
+   OWN_ONLY=1 LANE_RUN=build/signoff/lane_slew_limit TOP_RUN=build/signoff/top_drop_count \
+     OWN_OUT=build/signoff/own_drop_count bash scripts/signoff.sh
+   cp build/signoff/own_drop_count/flat_timing_excerpt.txt runs/flat_timing_drop_count.txt
+   (header line; cat build/signoff/own_drop_count/clock_tree/clock_tree.rpt) > runs/clock_tree_drop_count.txt
+
+``signoff.sh: 2 steps failed: clock_tree floorplan_lane``. Passed: the
+summed IR drop (VDD 0.083%, VSS 0.090%, VDDA 0.029%), flat timing
+(``runs/flat_timing_drop_count.txt``: func setup +0.096 ns at ss, hold
++0.082 ns at ff, shift and capture setup +4.044 ns at ss, hold +0.082 ns
+at ff, estimates), the scan shift simulation, the top's floorplan, the
+four-state reset check, the PLL views check and the whole-frame run
+(1,038,864 cycles, 64.13 a pair).
+
+Failed:
+
+- clock_tree (``runs/clock_tree_drop_count.txt``), the deferred clock
+  budgets listed in ``signoff/pending``: latest clk_pix sink 5.720 ns
+  against 5.5 ns (u_seg_store0/rdata1[20], behind clk_pix_tap_88), skew
+  0.868 ns against 0.7 ns, each lane's flop spread 0.319 ns against
+  0.3 ns. The lane pins stand at 2.893 to 2.910 ns (within 3.0 ns), the
+  lanes' trees add 2.276 to 2.337 ns (within 2.5 ns), clk_pix_out 0.972 ns.
+- floorplan_lane: the lane's utilisation is 58.6% against the plan's 50%
+  target, which allows -2 to +8 points after repair. The lane's slew
+  repair at 0.75 ns grew its cell area from 474,128 um2 (run
+  lane_tree_extremes) to 486,540 um2 (run lane_slew_limit); its own
+  sign-off does not judge this target.

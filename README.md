@@ -72,8 +72,12 @@ on this machine, and both give **SIGNOFF PASS** with `--record`:
 The top's tree-stage gate missed inside the lanes only, and the top was
 routed past it (`TREE_GATE=report`). Its clock budgets, insertion 5.5 ns
 and skew 0.7 ns, stay open with release 1.1's (`signoff/pending`). The
-own checks of `make signoff` on these two runs are given in the run's
-record.
+own checks of `make signoff` on these two runs (`runs/top_drop_count.rst`,
+section 8) pass except two: the clock budgets (latest sink 5.720 ns, skew
+0.868 ns, `runs/clock_tree_drop_count.txt`) and the lane's utilisation,
+58.6% against the plan's 50% target with 8 points of allowance, after its
+slew repair at 0.75 ns. Flat timing reads func setup +0.096 ns at ss and
+hold +0.082 ns at ff (`runs/flat_timing_drop_count.txt`, estimates).
 
 The figures of release 1.0 come from runs `lane_resize_pass` and
 `top_eco5_pass`, whole sign-offs with `--record` of both levels built by
@@ -230,6 +234,10 @@ Open:
   estimates (`runs/top_gate_pass.rst`). It stays open in
   `signoff/pending`: main's routed top (run `top_drop_count`) passes
   sign-off with its tap groups at up to 5.70 ns on the ECO's extraction.
+- The lane's utilisation, 58.6% on main against the plan's 50% target
+  and its allowance of 8 points (own floorplan check, run
+  `top_drop_count`): the slew repair at 0.75 ns added 12,400 um2 of cells.
+  The lane's die or the target would have to change; neither was.
 - Main's top (run `top_drop_count`) gives SIGNOFF PASS with `--record`,
   but no release has been made of it: the hand-off views, a release run
   with `--release` from a clean tree and a repeat from an empty `build/`
