@@ -41,7 +41,8 @@ the vertical channel, a lane clock tree of five cells, new lane port
 budgets from the window of 4.8 to 5.5 ns, and the top's trunks, leaves
 and pclk tree rebuilt for the cluster, with the SRAMs in two columns east
 of the cluster (a departure from the plan, not reviewed). The clock
-budgets of release 1.1 are deferred while three faults are mended on main:
+budgets of release 1.1 were deferred while three faults were mended on
+main, and stay open:
 
 - DROPPED read short in a packet of more than 65,535 pieces (65,471 for
   66,001 dropped pieces, 0 for one), since it was the difference of two
