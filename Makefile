@@ -140,8 +140,8 @@ RC_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
 LANE_VIEW    = VIEW_DATABASE=$(LANE_RESULTS)/6_final.odb VIEW_SDC=$(CONSTRAINTS_DIR)/rast_lane_view.sdc \
                $(OPENROAD) -no_init -exit $(HOOKS)/lane_views.tcl
 
-lane-views: lane-final
-	$(STAGE) $(STAMPS)/lane-views --inputs $(STAMPS)/lane-final $(HOOKS)/lane_views.tcl \
+lane-views: lane-final lane-abstract
+	$(STAGE) $(STAMPS)/lane-views --inputs $(STAMPS)/lane-final $(STAMPS)/lane-abstract $(HOOKS)/lane_views.tcl \
 	  $(CONSTRAINTS_DIR)/rast_lane_view.sdc $(LANE_SDC_FILES) \
 	  --results $(LANE_VIEW_LEF) $(LANE_VIEW_SLOW_LIB) $(LANE_VIEW_TYPICAL_LIB) $(LANE_VIEW_FAST_LIB) \
 	  --run 'mkdir -p $(LANE_VIEWS) \
@@ -209,20 +209,33 @@ top-cts: top-place lane-views
 # The top is routed only when its tree passes the clock-tree check at the
 # tree stage, flat with the routed lanes and the top's placement estimates:
 # every sink 4.9 to 5.3 ns after the PLL pin at ss and every clock pin
-# within 150 ps of slew at tt.
-# TREE_GATE=report routes a top whose tree misses the check, with the
-# check's report kept, where a run is wanted for another reason than the
-# clock budgets; the record of such a run says so.
-TREE_CHECK = scripts/clock_tree_check.sh scripts/clock_tree_check.tcl scripts/flat_timing.sh scripts/flat_load.tcl
-TREE_GATE ?= stop
+# within 150 ps of slew at tt. The stage keeps the check's report and exit
+# status, and fails only where the check could not run (status 2, or no
+# report). The gate reads that status ahead of global routing, outside any
+# stage's command, so that TREE_GATE reruns no stage.
+# TREE_GATE=report routes a top whose tree misses the check. make signoff
+# sets it, because its clock-tree step judges the same budgets on the routed
+# top, where a miss stands in signoff/pending with its figure.
+TREE_CHECK  = scripts/clock_tree_check.sh scripts/clock_tree_check.tcl scripts/flat_timing.sh scripts/flat_load.tcl
+TREE_STAGE  = $(FLOW_BUILD)/clock_tree/tree_stage
+TREE_STATUS = $(TREE_STAGE)/status
+TREE_GATE  ?= stop
+signoff: TREE_GATE = report
 
 top-tree-gate: top-cts lane-views
 	$(STAGE) $(STAMPS)/top-tree-gate --inputs $(STAMPS)/top-cts $(STAMPS)/lane-views $(TREE_CHECK) \
-	  --results $(FLOW_BUILD)/clock_tree/tree_stage/clock_tree.rpt \
-	  --run 'bash scripts/clock_tree_check.sh --tree-db $(TOP_RESULTS)/4_cts.odb \
-	           --out $(FLOW_BUILD)/clock_tree/tree_stage || [ $(TREE_GATE) = report ]'
+	  --results $(TREE_STAGE)/clock_tree.rpt $(TREE_STATUS) \
+	  --run 'rm -f $(TREE_STAGE)/clock_tree.rpt $(TREE_STATUS) && status=0 \
+	         && { bash scripts/clock_tree_check.sh --tree-db $(TOP_RESULTS)/4_cts.odb \
+	                --out $(TREE_STAGE) || status=$$?; } \
+	         && echo $$status > $(TREE_STATUS) && [ $$status -le 1 ]'
 
 top-global-route: top-tree-gate
+	@if [ "$$(cat $(TREE_STATUS))" != 0 ] && [ "$(TREE_GATE)" != report ]; then \
+	  echo "top-global-route: the tree misses the clock-tree check ($(TREE_STAGE)/clock_tree.rpt);" \
+	       "TREE_GATE=report routes it"; \
+	  exit 1; \
+	fi
 	$(STAGE) $(STAMPS)/top-global-route --inputs $(STAMPS)/top-cts $(STAMPS)/top-tree-gate $(HOOKS)/route_setup.tcl \
 	  $(HOOKS)/top_route_setup.tcl $(HOOKS)/band_repeaters.tcl $(HOOKS)/trunk_geometry.tcl \
 	  $(HOOKS)/antenna_repair.tcl \

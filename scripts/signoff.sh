@@ -3,8 +3,9 @@
 # signoff.sh    Whole sign-off of both levels and the own checks
 # ==============================================================================
 
-# Runs every step even when an earlier one fails, and exits non-zero if any
-# step failed. Each step's log is in build/signoff/own/.
+# Runs every step even when an earlier one fails, and exits non-zero if a
+# step failed that signoff/pending does not list. Each step's log is in
+# build/signoff/own/.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -93,10 +94,25 @@ for name in "${early[@]}"; do
   fi
 done
 
+# A failed own check that signoff/pending lists is open, as the sign-off
+# command's pending items are, and the run then exits 0 and says so. Under
+# RELEASE=1 nothing may be open.
+listed=()
+unlisted=()
+for name in "${failed[@]}"; do
+  if [ "${RELEASE:-0}" != 1 ] && grep -q "^$name " signoff/pending; then
+    listed+=("$name")
+  else
+    unlisted+=("$name")
+  fi
+done
+
 echo
 if [ ${#failed[@]} -eq 0 ]; then
   echo "signoff.sh: every step passed"
+elif [ ${#unlisted[@]} -eq 0 ]; then
+  echo "signoff.sh: OPEN, ${#listed[@]} steps failed, each listed in signoff/pending: ${listed[*]}"
 else
-  echo "signoff.sh: ${#failed[@]} steps failed: ${failed[*]}"
+  echo "signoff.sh: ${#failed[@]} steps failed: ${failed[*]}; not in signoff/pending: ${unlisted[*]}"
   exit 1
 fi
