@@ -27,7 +27,7 @@ HOOKS       = $(FLOW_DIR)/scripts
         lane-global-route lane-route lane-final \
         lane-views top-synth top-floorplan top-place \
         top-cts top-tree-gate top-clock-tree top-global-route top-route lane-eco top-eco top-eco2 top-eco3 top-eco4 top-eco5 top-eco6 top-final final handoff signoff \
-        ci ci-model ci-bench-lane ci-bench-top ci-early-lane ci-early-top \
+        ci ci-model ci-bench-lane ci-bench-top ci-early-lane ci-early-top ci-stage-deps \
         ci-lane-view ci-top-plan ci-floorplan ci-reset ci-pll-views frame-run
 
 all: place pictures check-floorplan
@@ -465,8 +465,20 @@ CI_TOP_PLAN  = $(CI_BUILD)/rast_top
 ci:
 	mkdir -p $$(realpath -m $(PROJECT_ROOT)/build)
 	$(MAKE) --no-print-directory --output-sync=target -j $(CI_JOBS) \
-	  ci-model ci-bench-lane ci-bench-top ci-early-lane ci-early-top ci-floorplan ci-reset ci-pll-views
-	@echo "ci: 8 passed, 0 failed"
+	  ci-model ci-bench-lane ci-bench-top ci-early-lane ci-early-top ci-floorplan ci-reset ci-pll-views \
+	  ci-stage-deps
+	@echo "ci: 9 passed, 0 failed"
+
+# Every result that a stage's command names comes from a make prerequisite
+# that also reruns it. The check must fail on a copy in which lane-views
+# no longer waits for lane-abstract, whose LEF it compares.
+ci-stage-deps:
+	python3 scripts/stage_deps.py final
+	mkdir -p $(CI_BUILD)
+	sed -e 's/^lane-views: lane-final lane-abstract$$/lane-views: lane-final/' \
+	    -e 's|$$(STAMPS)/lane-final $$(STAMPS)/lane-abstract |$$(STAMPS)/lane-final |' Makefile \
+	  > $(CI_BUILD)/stage_deps_bad.mk
+	! python3 scripts/stage_deps.py --makefile $(CI_BUILD)/stage_deps_bad.mk final
 
 # PLL views against the data sheet's table of figures
 ci-pll-views:
