@@ -451,7 +451,11 @@ The lane is built first, with its pin plan and its tree, and is judged
 alone at the tree stage and after routing. The top's tree is then judged by
 the flat clock-tree check on the top's tree database, with parasitics
 estimated from placement at the top and extracted in the routed lanes. The
-top goes on to routing only when the limits of Table 11 hold.
+top goes on to routing only when the limits of Table 11 hold. A whole
+``make signoff`` routes a tree that misses them, with the gate's report
+kept, because its own clock-tree check judges the budgets of Table 6 again
+on the routed top and a miss there stands in signoff/pending with its
+figure.
 
 .. table:: Table 11 Tree-stage gate
 

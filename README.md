@@ -461,8 +461,11 @@ It runs the model's unit tests, checks that the committed cases equal a
 fresh generation, runs `signoff` with `lock,design,bench,coverage,mutants`
 at both levels, takes the lane through global placement, runs `signoff --early` on
 both levels, holds the placed lane and the flow's settings to the floorplan
-and scan targets, runs the four-state reset check and checks the PLL views
-against the data sheet's table.
+and scan targets, runs the four-state reset check, checks the PLL views
+against the data sheet's table, and checks that every result a flow stage's
+command names comes from one of that stage's make prerequisites and reruns
+it (`scripts/stage_deps.py`, which must also fail on a copy of the Makefile
+in which lane-views does not wait for lane-abstract).
 
 Other targets:
 
@@ -470,8 +473,8 @@ Other targets:
 |---|---|
 | `make place` | both levels through detailed placement in `build/` |
 | `make lane-final` | the lane routed, with its final report and GDS |
-| `make final` | both levels to GDS, with the lane's views at ss, tt and ff |
-| `make signoff` | `make final`, then `signoff run` on both levels and the own checks |
+| `make final` | both levels to GDS, with the lane's views at ss, tt and ff; it stops ahead of the top's global route when the tree misses the tree-stage gate, unless `TREE_GATE=report` |
+| `make signoff` | `make final` with `TREE_GATE=report`, then `signoff run` on both levels and the own checks (`scripts/signoff.sh`); it exits 0 when every check that failed is listed in `signoff/pending`, and says so |
 | `make check-floorplan` | floorplan and scan targets on the placed databases |
 | `make pictures` | placed layout pictures of both levels |
 | `make pictures-final` | routed layout pictures of both levels |
