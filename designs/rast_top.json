@@ -72,7 +72,7 @@
       "+test=presetn +seed=9",
       "+test=rst_pix_n +seed=10",
       "+test=lock_loss +then=pll_dividers +seed=11",
-      "+test=soft_reset +seed=12",
+      "+test=soft_reset +then=near_bound +seed=12",
       "+test=dropped_saturate +seed=13",
       "+test=dropped_wrap +seed=14",
       "+test=dropped_path +seed=16"

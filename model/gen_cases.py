@@ -620,6 +620,30 @@ def case_recirc_bound():
     return case
 
 
+# A band's diagonal, from corner to corner of a one-tile frame. After the
+# first solver pass the sub-curve spans exactly 1023 on some rows, one short
+# of the recirculation bound, so rule 3 must end those pairs there.
+NEAR_BOUND_EDGES = [
+    [(0, 0), (128, 128), (256, 256)],
+    [(0, 0), (85, 85), (170, 171), (256, 256)],
+    [(256, 0), (170, 85), (85, 171), (0, 256)],
+    [(0, 256), (128, 128), (256, 0)],
+]
+
+
+def case_near_bound():
+    # Each diagonal is closed by an edge of the other direction just inside
+    # the tile's east side
+    case = Case("near_bound", registers(1))
+    paints = [1, 5, 8, 13]
+    for band, edge in enumerate(NEAR_BOUND_EDGES):
+        closing = vertical_piece(255, edge[-1][1], edge[0][1])
+        last = band == len(NEAR_BOUND_EDGES) - 1
+        case.packets.append(raw_packet(band, band == 0, last, [(paints[band], [edge, closing])]))
+    case.checks.append(check_near_bound)
+    return case
+
+
 def resync_frames():
     disc = PathShape(2, [circle(14.3, 8.2, 5.5)])
     bar = PathShape(5, [capsule(4.5, 40.2, 7.9, 4.2)])
@@ -813,7 +837,7 @@ CASES = [case_workload, case_basic, case_two_paths, case_wide, case_recirc, case
          case_overflow_entries, case_overflow_paths, case_nested, case_format_error, case_frames,
          case_recirc_bound, case_resync_pixel_reset, case_resync_soft_reset, case_resync_presetn,
          case_paint_table, case_row_centres, case_windings_wide, case_windings, case_resync_stream,
-         case_paint_window]
+         case_paint_window, case_near_bound]
 
 # ----------------------------------------------------------------------------
 # Case checks
@@ -1029,6 +1053,57 @@ def check_recirc_bound(case, result):
     require(len(lanes) == 16, "degenerate pieces miss a lane in some tile")
     require(sum(1 for piece in summary.band.pieces if piece.points[0][0] != piece.points[3][0]) == 48,
             "not 48 degenerate pieces")
+
+
+# Pairs that rule 3 ends before the recirculation limit with an x span of
+# exactly 1023, each with its tile, row, column and whether its least x comes
+# ahead of its greatest in the lane's point order. The lane holds a
+# sub-curve in reverse order after a stage that keeps the right half.
+def near_bound_pairs(summary):
+    pairs = []
+    for record in summary.records:
+        if record.kind != model.SEG:
+            continue
+        for p in range(model.LANE_PIXELS):
+            for lane in range(model.LANES):
+                row = p >> 2
+                column = 16 * record.column + 4 * (p & 3) + lane
+                result = model.crossing(record.payload, row, column)
+                if result.case != 3 or result.recirculations == model.MAX_RECIRC:
+                    continue
+                _, _, s, xs, _ = model.trace_pair(record.payload, row, column)[-1]
+                if max(xs) - min(xs) != model.RESOLVED_SPAN - 1:
+                    continue
+                order = xs[::-1] if s <= 0 else xs
+                least_first = order.index(min(xs)) < 3 - order[::-1].index(max(xs))
+                pairs.append((record.column, row, column % 16, least_first))
+    return pairs
+
+
+# The model's bound is lowered by one while the case renders again, so that
+# a pair at a span of 1023 takes another solver pass
+def render_span(case, span):
+    exact = model.RESOLVED_SPAN
+    model.RESOLVED_SPAN = span
+    try:
+        return render_case(case)
+    finally:
+        model.RESOLVED_SPAN = exact
+
+
+def check_near_bound(case, result):
+    tiles = case.registers.tiles_x
+    longer = render_span(case, model.RESOLVED_SPAN - 1).beats
+    for band, summary in enumerate(result.bands):
+        pairs = near_bound_pairs(summary)
+        wanted = [pair[:3] for pair in pairs if pair[3]]
+        others = [pair[:3] for pair in pairs if not pair[3]]
+        require(wanted, f"band {band} has no pair at a span of 1023 with its least x first")
+        require(not set(wanted) & set(others), f"band {band} has two pairs at a span of 1023 in one pixel")
+        for tile, row, column in wanted:
+            before = pixel_of(result.beats, tiles, band, tile, row, column)
+            require(pixel_of(longer, tiles, band, tile, row, column) != before,
+                    f"band {band} pixel ({column}, {row}) is the same after another solver pass")
 
 
 def resume_beat(stream, reset_beat):

@@ -15,7 +15,8 @@ CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 CASE_NAMES = ["workload", "basic", "two_paths", "wide", "recirc", "overflow_pieces",
               "overflow_entries", "overflow_paths", "nested", "format_error", "frames",
               "recirc_bound", "resync_pixel_reset", "resync_soft_reset", "resync_presetn",
-              "paint_table", "row_centres", "windings_wide", "windings", "resync_stream", "paint_window"]
+              "paint_table", "row_centres", "windings_wide", "windings", "resync_stream", "paint_window",
+              "near_bound"]
 
 # Long packets for DROPPED, written and checked against the model by
 # tests/gen_dropped_cases.py
@@ -168,6 +169,19 @@ def test_recirculation_limit():
     result = model.crossing(line, 8, 128, stages=2)
     assert result == model.Crossing(1, 0, model.MAX_RECIRC, 3)
     assert model.MAX_RECIRC == 3
+
+
+# The diagonal of a one-tile band spans 1023 after one pass on row 3, and 1024 on row 4
+def test_resolved_span_bound():
+    diagonal = model.quadratic_to_cubic((0, 0), (128, 128), (256, 256))
+    spans = []
+    for row in (3, 4):
+        xs, _ = model.solver_pass_result(diagonal, 16 * row + 8, 1, model.SUBDIV_STAGES)
+        spans.append(max(xs) - min(xs))
+    assert spans == [model.RESOLVED_SPAN - 1, model.RESOLVED_SPAN]
+    assert model.crossing(diagonal, 3, 3) == model.Crossing(0, 6, 0, 3)
+    assert model.crossing(diagonal, 4, 4) == model.Crossing(1, -8, 1, 3)
+
 
 def test_trace_ends_on_solver_result():
     shallow = ((0, 16), (1024, 96), (2048, 176), (3072, 256))

@@ -1223,6 +1223,7 @@ module rast_tb;
       "dropped_saturate": begin start_up(1'b0); run_case("dropped_saturate", 0, 0); end
       "dropped_wrap":     begin start_up(1'b0); run_case("dropped_wrap", 0, 0); end
       "dropped_path":     begin start_up(1'b0); run_case("dropped_path", 0, 0); end
+      "near_bound":       begin start_up(1'b0); run_case("near_bound", 20, 20); end
       "nested":           run_nested();
       "presetn":          run_presetn();
       "rst_pix_n":        run_rst_pix_n();

@@ -109,12 +109,21 @@ module rast_tb_sink
     return $sformatf("m_pix beat %0d (tile %0d, beat %0d) of %s", beat, beat / 64, beat % 64, case_name);
   endfunction
 
+  // Row and column in the tile of the first pixel of a beat that differs
+  function automatic string pixel_place(int beat, logic [127:0] want);
+    for (int i = 0; i < 4; i++)
+      if (tdata[32 * i +: 32] !== want[32 * i +: 32])
+        return $sformatf(", pixel at row %0d, column %0d", (beat % 64) / 4, 4 * (beat % 4) + i);
+    return "";
+  endfunction
+
   function automatic void compare(logic [131:0] want);
     logic [129:0] got;
     got = {tuser, tlast, tdata};
     if (got !== want[129:0])
-      fail($sformatf("%s: expected user %b last %b data %032h, got user %b last %b data %032h",
-                     position(received), want[129], want[128], want[127:0], tuser, tlast, tdata));
+      fail($sformatf("%s%s: expected user %b last %b data %032h, got user %b last %b data %032h",
+                     position(received), pixel_place(received, want[127:0]), want[129], want[128], want[127:0],
+                     tuser, tlast, tdata));
   endfunction
 
   always @(posedge clk) begin

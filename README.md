@@ -193,11 +193,11 @@ Closed:
 - The specification, the interface specification, the PLL data sheet with
   the table of its views (`doc/pll.rst`), the integration notes and the
   review table (`doc/`).
-- The reference model (`model/`) and 25 generated cases (`tests/cases/`), four
+- The reference model (`model/`) and 26 generated cases (`tests/cases/`), four
   of them long packets for DROPPED made by `tests/gen_dropped_cases.py`.
 - The RTL of both levels (`rtl/`), frozen at commit 24f8acb and changed
   since only in the binner's DROPPED count and the PLL enable (commits
-  0ca4732 and ad57fc6), and the testbench (`tb/`), thirteen tests in
+  0ca4732 and ad57fc6), and the testbench (`tb/`), fourteen tests in
   twelve runs, with the whole-frame run (`make frame-run`). The test
   `dropped_path` (a path of 65,600 pieces east of the frame, then 257
   stored pieces of the same path, DROPPED 65,535) fails on a hand-made
@@ -205,7 +205,12 @@ Closed:
   check after every presetn in every run (the PLL's enable rising with
   EN, interface specification, section 10.1) fails every run on one that
   resets `pll_en_settled` to 0. Both pass on the RTL (`signoff run
-  --only bench,coverage`, outside the runs of Table 1).
+  --only bench,coverage`, outside the runs of Table 1). The test
+  `near_bound` (the diagonals of four one-tile bands, whose sub-curves
+  span exactly 1023 after one solver pass on some rows) fails on a mutant
+  of `rast_lane_decide.sv`, line 83, that takes a difference of -1023
+  between two control points as not near. That mutant passes every other
+  run, and the RTL passes all twelve (`signoff run --only design,bench`).
 - In release 1.0 (commit 994cd56), both levels from RTL to GDS with
   `make final`: scan stitching through the
   port buffers, the lane's planned clock tree and its views at three
@@ -309,9 +314,10 @@ Open:
   cycle of a divider-changing PLL_CTRL write as the enable rising with
   the dividers. Both rely on the PLL model starting its output as its
   enable rises.
-- The sign-off takes at most twelve bench runs, so the test
-  `pll_dividers` runs after `lock_loss` in one run (plusarg `+then`), and
-  a failure of `lock_loss` hides its result.
+- The sign-off takes at most twelve bench runs, so the tests
+  `pll_dividers` and `near_bound` run after `lock_loss` and `soft_reset`
+  (plusarg `+then`), and a failure of the first test of a run hides the
+  result of the second.
 - The bench's runs take 70 to 75 s in all on this machine with a layout
   build running beside them, over the sign-off's aim of 40 s, which slows
   its gate-level and mutant runs. The three long DROPPED packets take 13
