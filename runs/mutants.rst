@@ -152,7 +152,7 @@ A number past the drawn ones (150 at the top) switches none on.
 4 Cases against hand-made faults
 ================================
 
-Two cases were added for the weaknesses of the bench. Each was run on a
+Three cases were added for the weaknesses of the bench. Each was run on a
 scratch copy of the RTL with one fault switched on, as Table 3 gives.
 
 * resync_stream (test=lock_loss and test=rst_pix_n). A clk_pix reset comes
@@ -169,6 +169,19 @@ scratch copy of the RTL with one fault switched on, as Table 3 gives.
 * paint_window (test=basic). A one-band frame waits behind the long last
   band of the frame before it, and the paint table is written after the
   one-band frame's TLAST. The writes must reach only the frame after it.
+* near_bound (test=soft_reset, then near_bound). The diagonals of four
+  one-tile bands, quadratic and cubic in both slants, span exactly 1023
+  after the first solver pass on some rows, one short of the resolved
+  span. A decision that takes a difference of -1023 between two control
+  points as not near sends such a pair round once more, and its crossing
+  offset then comes from the finer sub-curve. It shows only where the
+  least x comes ahead of the greatest in the lane's point order, which is
+  reversed after a stage that keeps the right half. None of the 21 earlier
+  generated cases has such a pair. A random search of 3,000 pieces in the
+  model (a scratch script, not kept) found 15 and 11 of them change the
+  pixel. The case's check requires one in every band, and requires its
+  pixel to change when the model renders the case again with the bound
+  lowered by one.
 
 .. table:: Table 3 Hand-made faults
 
@@ -187,6 +200,9 @@ scratch copy of the RTL with one fault switched on, as Table 3 gives.
    Paint, pending and active table       test=basic, start-up      0x140 reads fb4a2bd8 from seed 2 and
    gates closed in reset (RTL before     check                     513d7472 from seed 6
    commit 24f8acb)
+   Near test takes -1023 as not near     test=soft_reset,          m_pix beat 4 (tile 0, beat 4) of
+   (rast_lane_decide.sv, line 83, bits   near_bound                near_bound, pixel at row 1, column 1:
+   9:1 for 9:0)                                                    ff1e416c for ff203b5f
    ====================================  ========================  ========================================
 
 Before these cases the branches that set and clear LOCK_LOST
