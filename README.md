@@ -94,6 +94,19 @@ allowance, after its slew repair at 0.75 ns). The other own checks of
 section 7): flat timing reads func setup +0.098 ns at ss and hold
 +0.048 ns at ff (`runs/flat_timing_clock_source.txt`, estimates).
 
+A whole `make -j2 signoff` from an empty `build/` at commit 4618a39 (run
+`make_signoff_clean`, `runs/make_signoff_clean.rst`) took both levels
+through lane-views, which waits for lane-abstract since that commit, and
+the top through its tree-stage gate (missed, routed past it), routing
+and three ECO passes. It stopped in the fourth ECO pass on a segmentation
+fault of OpenROAD in the setup repair (`grt::GlobalRouter::addDirtyNet`
+from `dbInst::swapMaster`), three times alike on the same input. So
+`make signoff` from an empty `build/` gives no sign-off of either level
+on main now. The lane of that build gives SIGNOFF PASS (29 checks, the
+figures of run `lane_slew_limit`) in a `signoff run` made apart from
+`make signoff`. The figures of run `top_clock_source` above come from the
+build before it, which took the fourth pass past the same repair.
+
 The figures of release 1.0 come from runs `lane_resize_pass` and
 `top_eco5_pass`, whole sign-offs with `--record` of both levels built by
 `make final` on this machine from an empty `build/`: the lane and the top
@@ -175,6 +188,7 @@ main's.
 | Rebuild of main | both levels from an empty `build/` on a new machine of the same kind (flow of commit d66675b to the fourth ECO pass): the lane repeated every sign-off figure of run `lane_slew_limit`; the top's tree-stage gate (sinks 4.908 to 5.241 ns), global route (757 tracks of overflow) and detailed route (4 markers in 30.6 minutes, cleared by the first ECO pass) came out close to run `top_drop_count`'s; the fifth ECO pass failed its check (slew misses 1 to 2) and was set aside (commit 711411e) | after passes 1 to 4: setup -0.466, +0.068, +0.086 and +0.063 ns at ss, hold +0.078 to +0.100 ns at ff, 93, 21, 20 and 1 slew misses (estimates) | `lane_clock_source`, `top_clock_source` |
 | Clock pass | after the last ECO pass (`eco_clock_source.tcl`, stage `top-eco6`): a feed cluster fed late beside an earlier feed moves onto a new buf_16 from that feed's output, a tap still late moves to the earliest feed within 600 um whose way clears the macros, the groups are balanced and timing and the input's slew misses repaired round the change; its first session failed its check on a rerouted trunk net (10 pins at 0.88 ns), the second passed, with taps 109 and 110 out of reach | routed: setup +0.068 ns at ss, hold +0.048 ns at ff, no slew miss; latest sink 5.565 ns, skew 0.716 ns flat (`runs/clock_tree_clock_source.txt`) | `top_clock_source` |
 | Top sign-off after the clock pass | whole run with `--record` at commit d8316d9: **SIGNOFF PASS**, 30 checks, on the top of run `top_clock_source` (clock budgets open, `signoff/pending`) | setup +0.068 ns, hold +0.048 ns, worst slew 0.7058 ns at ss, 339.2 mW | `top_clock_source` |
+| Whole `make signoff` | from an empty `build/` at commit 4618a39, two jobs: lane-views after lane-abstract, the tree-stage gate missed (earliest sink 4.900 ns, each lane's flop spread 0.319 ns) and routed past, global route 757 tracks of overflow, detailed route 25.8 minutes with 1 marker, three ECO passes that passed their checks; the fourth pass stopped three times on a segmentation fault of OpenROAD in its setup repair, so nothing after it ran | after passes 1 to 3: setup -0.436, +0.032 and +0.055 ns at ss, hold +0.065 to +0.100 ns at ff, 72, 19 and 17 slew misses (estimates); lane SIGNOFF PASS, 29 checks, apart from `make signoff` | `make_signoff_clean` |
 
 Each ECO pass extracts its routed result and fails where it is worse
 than its input (`flow/scripts/eco_check.tcl`): on run `top_columns_route`
@@ -195,6 +209,10 @@ Closed:
   review table (`doc/`).
 - The reference model (`model/`) and 26 generated cases (`tests/cases/`), four
   of them long packets for DROPPED made by `tests/gen_dropped_cases.py`.
+- The flow's stage order: every result that a stage's command names
+  comes from one of its make prerequisites and reruns it
+  (`scripts/stage_deps.py` in `make ci`), so lane-views runs after
+  lane-abstract in a serial make too.
 - The RTL of both levels (`rtl/`), frozen at commit 24f8acb and changed
   since only in the binner's DROPPED count and the PLL enable (commits
   0ca4732 and ad57fc6), and the testbench (`tb/`), fourteen tests in
@@ -257,6 +275,13 @@ Closed:
 
 Open:
 
+- `make signoff` from an empty `build/`: the top's fourth ECO pass stops
+  on a segmentation fault of OpenROAD in its setup repair, on run
+  `make_signoff_clean`'s third pass result, so the fifth pass, the clock
+  pass, the top's finish stage, both sign-offs and the own checks of
+  `make signoff` were not reached (`runs/make_signoff_clean.rst`,
+  section 4). No way round it has been found that leaves the first three
+  passes as they ran.
 - The clock insertion budget (R11) and the skew budget: three designed
   attempts of release 1.0 (stock tree, planned lane tree, cloned lane
   gates) missed them; the best figures are in Table 1. Release 1.1's
