@@ -119,16 +119,36 @@ setup repair, on the third pass's result:
 
 The pass was run three times on the same input and stopped at the same
 line each time: as built, once more by make, and once with the pass
-estimating changed nets by placement from its start. A fourth session,
-outside make, with the band rule's remove_buffers left out, stopped at
-the same line too, so the removal of a repair buffer ahead of the repair
-is not the cause. The pass's earlier steps had made six delay-cell swaps
+estimating changed nets by placement from its start. Four more sessions
+on the same input, outside make and with their own result names, gave
+Table 3.
+
+.. table:: Table 3 Sessions on the third pass's result
+
+   ===========================================  ======================================================
+   Session                                      Result
+   ===========================================  ======================================================
+   eco_last.tcl, band rule's remove_buffers     same fault, same line: the removal of a repair buffer
+   left out                                     ahead of the repair is not the cause
+   eco_last.tcl without ECO_USEFUL_SKEW         same fault, same line
+   eco.tcl, the first three passes' script      fault in the first iteration of the same repair, in a
+   (pin swaps, buffering and cloning allowed)   rebuffer (grt::GlobalRouter::getPinGridPositions from
+                                                rsz::Resizer::makeBufferedNetGroute)
+   eco_last.tcl with every net's guides         same fault, same line; grt::have_routes read 0 after
+   cleared after read_db (40,581 nets)          the guides were cleared
+   ===========================================  ======================================================
+
+The fault thus follows the third pass's routed database and the setup
+repair on the path to u_binner/u_cmd/packet_groups[9], whichever moves
+the repair may make. The pass's earlier steps had made six delay-cell swaps
 and repaired eight nets without new cells. An earlier build's fourth pass
 (run top_capture_route) stopped in the same repair in a pin swap and in a
 rebuffer, with the global router's callbacks on the stack, and the last
 passes have since repaired setup by sizing alone. Which net the router's
 callback cannot find is not known, and no way round the fault has been
-found that leaves the first three passes as they ran.
+found that leaves the first three passes as they ran. The sessions of
+Table 3 were scripts outside the repository, and none of them changed a
+committed file.
 
 5 Not run
 =========
