@@ -119,7 +119,7 @@ setup repair, on the third pass's result:
 
 The pass was run three times on the same input and stopped at the same
 line each time: as built, once more by make, and once with the pass
-estimating changed nets by placement from its start. Four more sessions
+estimating changed nets by placement from its start. Five more sessions
 on the same input, outside make and with their own result names, gave
 Table 3.
 
@@ -136,6 +136,8 @@ Table 3.
                                                 rsz::Resizer::makeBufferedNetGroute)
    eco_last.tcl with every net's guides         same fault, same line; grt::have_routes read 0 after
    cleared after read_db (40,581 nets)          the guides were cleared
+   eco_last.tcl without route_setup.tcl's       same fault, same line
+   global-routing layer adjustments
    ===========================================  ======================================================
 
 The fault thus follows the third pass's routed database and the setup
