@@ -299,7 +299,7 @@ top-final: top-eco6
 # would rerun the top from its clock tree.
 ECO_HOOKS   = $(HOOKS)/eco.tcl $(HOOKS)/eco_clock_balance.tcl $(HOOKS)/eco_route.tcl $(HOOKS)/eco_extract.tcl $(HOOKS)/eco_check.tcl \
               $(HOOKS)/tie_padding.tcl $(HOOKS)/eco_keepout.tcl $(HOOKS)/route_setup.tcl \
-              $(HOOKS)/band_repeaters.tcl $(HOOKS)/trunk_geometry.tcl
+              $(HOOKS)/band_repeaters.tcl $(HOOKS)/trunk_geometry.tcl $(HOOKS)/eco_estimates.tcl
 ECO_RUN     = run RUN_SCRIPT=$(HOOKS)/eco.tcl
 ECO_LAST    = run RUN_SCRIPT=$(HOOKS)/eco_last.tcl
 ECO_CLOCK   = run RUN_SCRIPT=$(HOOKS)/eco_clock_source.tcl

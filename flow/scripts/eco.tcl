@@ -572,10 +572,9 @@ if { [llength $band_added] || [llength $detour_added] } {
   global_connect
 }
 
-# The repair estimates the nets that it changes by placement. Their own
-# routes would come from the global router, which has none for the routed
-# nets and stops on them with RSZ-0074. Unchanged nets keep the SPEF.
-est::set_parasitics_src placement
+# The repair estimates the nets that it changes by placement; unchanged
+# nets keep the SPEF (eco_estimates.tcl).
+source $scripts_dir/eco_estimates.tcl
 
 # repair_design works only on the violating nets. Left free, its margins
 # resized 4,282 cells on nets that met their limits, and legalising them

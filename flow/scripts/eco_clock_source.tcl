@@ -190,8 +190,8 @@ set violating_nets [::ecs_violating_nets]
 utl::info FLW 870 "[dict size $violating_nets] nets over a slew or capacitance limit on the input's extraction"
 
 # From here the nets that change are timed by placement estimates, the
-# others by the SPEF
-est::set_parasitics_src placement
+# others by the SPEF (eco_estimates.tcl)
+source $scripts_dir/eco_estimates.tcl
 
 # ------------------------------------------------------------------------------
 # Procedures
