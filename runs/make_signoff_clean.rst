@@ -119,7 +119,7 @@ setup repair, on the third pass's result:
 
 The pass was run three times on the same input and stopped at the same
 line each time: as built, once more by make, and once with the pass
-estimating changed nets by placement from its start. Five more sessions
+estimating changed nets by placement from its start. Six more sessions
 on the same input, outside make and with their own result names, gave
 Table 3.
 
@@ -138,19 +138,29 @@ Table 3.
    cleared after read_db (40,581 nets)          the guides were cleared
    eco_last.tcl without route_setup.tcl's       same fault, same line
    global-routing layer adjustments
+   eco_last.tcl with eco_estimates.tcl          the setup repair found the same 15 endpoints and ran
+   (commit 1c49653)                             through; the session ended with its unrouted result
+                                                written (exit 0)
    ===========================================  ======================================================
 
-The fault thus follows the third pass's routed database and the setup
-repair on the path to u_binner/u_cmd/packet_groups[9], whichever moves
-the repair may make. The pass's earlier steps had made six delay-cell swaps
-and repaired eight nets without new cells. An earlier build's fourth pass
-(run top_capture_route) stopped in the same repair in a pin swap and in a
-rebuffer, with the global router's callbacks on the stack, and the last
-passes have since repaired setup by sizing alone. Which net the router's
-callback cannot find is not known, and no way round the fault has been
-found that leaves the first three passes as they ran. The sessions of
-Table 3 were scripts outside the repository, and none of them changed a
-committed file.
+The fault follows the third pass's routed database, not the path or
+the move. OpenROAD's ``repair_timing`` sets its parasitics source to
+detailed routing whenever ``design_is_routed`` finds every signal net
+with a wire, and then follows each change by an incremental global route.
+No global route runs in an ECO session, and the first resize stopped in
+the router's callback for the resized cell's nets, in
+``GlobalRouter::addDirtyNet``. ``design_is_routed`` reads 1 on the
+third pass's result. The fourth pass had added no cell ahead of its
+repair (six delay-cell swaps and eight nets repaired without new cells),
+so its design still read as routed; a pass that adds a cell first leaves
+that cell's nets without a wire, and its repair keeps the placement
+source that the ECO sets. Since commit 1c49653 every ECO session sources
+``flow/scripts/eco_estimates.tcl``, in which ``design_is_routed`` answers
+0, so that the nets that a repair changes are timed by placement
+estimates in every pass. The last row of Table 3 is that session on the
+same input. The sessions of Table 3 were scripts outside the repository
+or, in its last row, ``eco_last.tcl`` run by hand on a copy of the input,
+and none of them changed a committed file.
 
 5 Not run
 =========

@@ -28,8 +28,10 @@
 # segmentation fault in the incremental global route of a pin swap
 # (rsz::SwapPinsMove, grt::GlobalRouter::addDirtyNet; OpenROAD issue 10031
 # reports the same move crashing), and again without pin swaps in a
-# rebuffer (rsz::Rebuffer, GlobalRouter::getPinGridPositions). Sizing
-# remains, which the last passes' few paths need.
+# rebuffer (rsz::Rebuffer, GlobalRouter::getPinGridPositions). Both stops
+# were in the incremental global route that repair_timing starts where the
+# design reads as routed, which eco_estimates.tcl now keeps out of every ECO
+# session. Sizing remains, which the last passes' few paths need.
 #
 # Nor does it clone gates here. In run top_drop_count the fourth pass's
 # repair cloned 4 gates, and band_repeater_2569496's net, left with 8 of its
