@@ -87,7 +87,18 @@ proc read_corners { } {
 }
 read_corners
 set ::clock_tree_built 1
+# The design's transition limit is kept as the SDC sets it, for the near
+# limit rule below
+rename ::set_max_transition ::ecs_sdc_set_max_transition
+proc ::set_max_transition { args } {
+  if { [llength $args] == 2 && [lindex $args 1] eq [current_design] } {
+    set ::ecs_design_slew_limit [lindex $args 0]
+  }
+  ::ecs_sdc_set_max_transition {*}$args
+}
 source $::env(CONSTRAINTS_SDC)
+rename ::set_max_transition ""
+rename ::ecs_sdc_set_max_transition ::set_max_transition
 set_propagated_clock [all_clocks]
 read_corners
 
@@ -188,6 +199,32 @@ proc ::ecs_violating_nets { } {
 }
 set violating_nets [::ecs_violating_nets]
 utl::info FLW 870 "[dict size $violating_nets] nets over a slew or capacitance limit on the input's extraction"
+
+# Nets near the transition limit
+# Sign-off extracts with its own via resistances, which this flow's
+# extraction does not set, and reads some slews a little higher. In run
+# make_signoff_eco the clock pass's input read u_seg_store0/_294_/A at
+# 0.7496 ns at ss (net u_seg_store0/_124_, a nand2_4 driving 490 um) and
+# its routed result 0.7494 ns, both within the 0.75 ns limit, and sign-off
+# read 0.7502 ns on the finished top. So every net within 2% of the
+# design's transition limit on the input's extraction is repaired with the
+# violating nets, found with the limit lowered by 2% for that one report.
+if { ![info exists ::ecs_design_slew_limit] } {
+  utl::error FLW 875 "The SDC sets no transition limit on the design"
+}
+set ecs_near_limit [expr {0.98 * $::ecs_design_slew_limit}]
+set_max_transition $ecs_near_limit [current_design]
+set near_nets [::ecs_violating_nets]
+set_max_transition $::ecs_design_slew_limit [current_design]
+set near 0
+foreach name [dict keys $near_nets] {
+  if { ![dict exists $violating_nets $name] } {
+    dict set violating_nets $name 1
+    incr near
+  }
+}
+utl::info FLW 876 [format "%d more nets within 2%% of the %.3f ns transition limit (over %.4f ns) on the input's extraction" \
+  $near $::ecs_design_slew_limit $ecs_near_limit]
 
 # From here the nets that change are timed by placement estimates, the
 # others by the SPEF (eco_estimates.tcl)
