@@ -87,18 +87,7 @@ proc read_corners { } {
 }
 read_corners
 set ::clock_tree_built 1
-# The design's transition limit is kept as the SDC sets it, for the near
-# limit rule below
-rename ::set_max_transition ::ecs_sdc_set_max_transition
-proc ::set_max_transition { args } {
-  if { [llength $args] == 2 && [lindex $args 1] eq [current_design] } {
-    set ::ecs_design_slew_limit [lindex $args 0]
-  }
-  ::ecs_sdc_set_max_transition {*}$args
-}
 source $::env(CONSTRAINTS_SDC)
-rename ::set_max_transition ""
-rename ::ecs_sdc_set_max_transition ::set_max_transition
 set_propagated_clock [all_clocks]
 read_corners
 
@@ -199,33 +188,6 @@ proc ::ecs_violating_nets { } {
 }
 set violating_nets [::ecs_violating_nets]
 utl::info FLW 870 "[dict size $violating_nets] nets over a slew or capacitance limit on the input's extraction"
-
-# Nets near the transition limit
-# Sign-off extracts with its own via resistances, which this flow's
-# extraction does not set, and reads some slews a little higher. In run
-# make_signoff_eco the clock pass's input read u_seg_store0/_294_/A at
-# 0.7496 ns at ss (net u_seg_store0/_124_, a nand2_4 driving 490 um) and
-# its routed result 0.7494 ns, both within the 0.75 ns limit, and sign-off
-# read 0.7502 ns on the finished top. The nets within 2% of the design's
-# transition limit on the input's extraction, found with the limit lowered
-# by 2% for that one report, have their drivers sized up below. Given to
-# repair_design with the violating nets instead, the 32 such nets of that
-# run took repair buffers timed by placement estimates, and the pass's
-# routed result read 8 slew misses against none on its input.
-if { ![info exists ::ecs_design_slew_limit] } {
-  utl::error FLW 875 "The SDC sets no transition limit on the design"
-}
-set ecs_near_limit [expr {0.98 * $::ecs_design_slew_limit}]
-set_max_transition $ecs_near_limit [current_design]
-set near_nets [dict create]
-dict for {name -} [::ecs_violating_nets] {
-  if { ![dict exists $violating_nets $name] } {
-    dict set near_nets $name 1
-  }
-}
-set_max_transition $::ecs_design_slew_limit [current_design]
-utl::info FLW 876 [format "%d more nets within 2%% of the %.3f ns transition limit (over %.4f ns) on the input's extraction" \
-  [dict size $near_nets] $::ecs_design_slew_limit $ecs_near_limit]
 
 # From here the nets that change are timed by placement estimates, the
 # others by the SPEF (eco_estimates.tcl)
@@ -523,71 +485,6 @@ if { [info exists floorplan_pll] } {
     }
   }
 }
-# Drivers of the nets near the transition limit
-# Each takes the next drive strength of its own function (the cell name's
-# stem, dont-use cells excepted) until the net's worst pin falls within 90%
-# of its limit on the input's extraction, or the strongest size stands. The
-# resize is made in place ahead of the timing repair, so hold repair follows
-# it; the legaliser and the reroute take the resized cells like the others.
-# Macros, the lanes and held cells keep their drivers.
-proc ::ecs_slew_ratio { net } {
-  sta::redirect_string_begin
-  report_check_types -max_slew -net $net -digits 6
-  set ratios {0.0}
-  foreach {- limit slew} [regexp -all -inline -line {^\s*\S+\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+} \
-                            [sta::redirect_string_end]] {
-    if { $limit > 0 } {
-      lappend ratios [expr {$slew / $limit}]
-    }
-  }
-  return [tcl::mathfunc::max {*}$ratios]
-}
-set near_steps 0
-dict for {name -} $near_nets {
-  set net    [get_nets $name]
-  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if { [llength $driver] != 1 } {
-    utl::warn FLW 877 "$name: [llength $driver] drivers; left as it is"
-    continue
-  }
-  set inst   [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-  set master [[$inst getMaster] getName]
-  if { [[$inst getMaster] isBlock] || [$inst isDoNotTouch]
-       || ![regexp {^(sky130_fd_sc_hd__.+)_([0-9]+)$} $master - stem strength] } {
-    utl::warn FLW 877 "$name: driver [$inst getName] ($master) is not sized here; left as it is"
-    continue
-  }
-  set larger {}
-  foreach lib_cell [get_lib_cells -quiet */${stem}_*] {
-    set candidate [get_name $lib_cell]
-    if { ![regexp "^${stem}_(\[0-9\]+)\$" $candidate - size] || $size <= $strength } {
-      continue
-    }
-    set usable 1
-    foreach pattern $::env(DONT_USE_CELLS) {
-      if { [string match $pattern $candidate] } {
-        set usable 0
-      }
-    }
-    if { $usable } {
-      lappend larger [list $size $candidate]
-    }
-  }
-  set before [::ecs_slew_ratio $net]
-  foreach entry [lsort -integer -index 0 -unique $larger] {
-    if { [::ecs_slew_ratio $net] <= 0.9 } {
-      break
-    }
-    replace_cell [get_cells [get_full_name [get_cells -of_objects $driver]]] \
-      [lindex [get_lib_cells */[lindex $entry 1]] 0]
-    incr near_steps
-  }
-  utl::info FLW 878 [format "%s: driver %s from %s to %s, %.3f to %.3f of its limit" $name [$inst getName] \
-    [string map {sky130_fd_sc_hd__ {}} $master] [string map {sky130_fd_sc_hd__ {}} [[$inst getMaster] getName]] \
-    $before [::ecs_slew_ratio $net]]
-}
-utl::info FLW 879 "[dict size $near_nets] nets near the transition limit, $near_steps size steps on their drivers"
-
 set ::env(SKIP_PIN_SWAP) 1
 set ::env(SKIP_GATE_CLONING) 1
 set ::env(SKIP_BUFFER_REMOVAL) 1
