@@ -93,3 +93,47 @@ so the pass failed its check and ``make signoff`` stopped there.
 Commit d31f7f9 sizes up the driver of each such net instead, in place and
 ahead of the pass's timing repair, one drive strength of its own function
 at a time until the net's worst pin is within 90% of its limit.
+It sized 28 steps on the drivers of 28 of the 32 nets (u_seg_store0/_292_
+from nand2_4 to nand2_8, from 0.999 to 0.589 of its limit on the input's
+extraction); four drivers stood at their largest size (sedfxbp_2,
+sdfrbp_2, nor4_4, o21ai_4, nets at 0.991 to 0.997 of the limit). Before
+routing the pass read no slew miss. Its routed result read 6 (setup
++0.044 ns at ss, hold +0.099 ns at ff), all on one net, which
+u_dispatch/_2417_ drives at 0.7526 ns at ss, so the pass failed its check
+again. That net feeds u_dispatch/_2418_, _2498_, _2509_, _2511_ and
+_2513_; a larger cell on a net near the limit loads the net that drives
+it, and the rule judged only the nets that it resized.
+
+Commit d616114 sets the clock pass back to that of commit 230b371, whose
+routed result passed its check and reached sign-off (section 2). The
+near-limit nets stay open: a rule for them must also hold the nets that
+feed the cells it resizes, and has not been tried.
+
+4 State of main
+===============
+
+On main (the clock pass of commit 230b371), ``make signoff`` on this
+build makes the clock pass and the top's finish stage from the inputs of
+the first sign-off again. That sign-off signed off the lane and failed the
+top's in electrical on the 2 pins of section 2 (0.7502 ns against
+0.75 ns at ss), and ``scripts/signoff.sh`` fails then, since
+signoff/pending does not list the top's sign-off. After commit d616114
+``make top-final`` made that clock pass again, to leave this build as
+main builds it; its check read the figures of section 2 again (setup
++0.0532 ns at ss, hold +0.1005 ns at ff, no slew or capacitance miss, no
+router marker), and ``top-final`` was found up to date from it. No
+sign-off was run on it again.
+
+5 Not run
+=========
+
+The top's DRC, goals, levels, faults and record checks did not end in
+the first sign-off, which was stopped after electrical had failed. No
+sign-off ran on the clock pass of commit d31f7f9 or c91552e, whose stage
+failed. The own checks of ``make signoff`` after the two sign-offs (the
+summed IR drop, flat timing, the clock budgets and the scan shift
+simulation) did not run in this build. The early ones, which run beside
+the sign-offs, ended in the first: the top's floorplan, the four-state
+reset check, the PLL views check and the whole-frame run (1,038,864
+cycles) passed, and the lane's floorplan failed on its utilisation
+(58.6%), a row of signoff/pending.

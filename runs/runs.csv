@@ -107,3 +107,10 @@ make_signoff_clean,rast_top,5_4_eco,-0.44,n/a,0.07,n/a,0,n/a,n/a,n/a
 make_signoff_clean,rast_top,5_5_eco,0.03,n/a,0.09,n/a,0,n/a,n/a,n/a
 make_signoff_clean,rast_top,5_6_eco,0.05,n/a,0.10,n/a,0,n/a,n/a,n/a
 make_signoff_clean,rast_top,5_7_eco,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+make_signoff_eco,rast_lane,6_final,0.28,0.00,0.04,n/a,0,n/a,n/a,486540
+make_signoff_eco,rast_top,5_4_eco,-0.44,n/a,0.07,n/a,0,n/a,n/a,n/a
+make_signoff_eco,rast_top,5_5_eco,0.03,n/a,0.09,n/a,0,n/a,n/a,n/a
+make_signoff_eco,rast_top,5_6_eco,0.05,n/a,0.10,n/a,0,n/a,n/a,n/a
+make_signoff_eco,rast_top,5_7_eco,0.04,n/a,0.05,n/a,0,n/a,n/a,n/a
+make_signoff_eco,rast_top,5_8_eco,0.04,n/a,0.07,n/a,0,n/a,n/a,n/a
+make_signoff_eco,rast_top,5_9_eco,0.05,n/a,0.10,n/a,0,n/a,n/a,n/a

@@ -98,14 +98,24 @@ A whole `make -j2 signoff` from an empty `build/` at commit 4618a39 (run
 `make_signoff_clean`, `runs/make_signoff_clean.rst`) took both levels
 through lane-views, which waits for lane-abstract since that commit, and
 the top through its tree-stage gate (missed, routed past it), routing
-and three ECO passes. It stopped in the fourth ECO pass on a segmentation
-fault of OpenROAD in the setup repair (`grt::GlobalRouter::addDirtyNet`
-from `dbInst::swapMaster`), three times alike on the same input. So
-`make signoff` from an empty `build/` gives no sign-off of either level
-on main now. The lane of that build gives SIGNOFF PASS (29 checks, the
-figures of run `lane_slew_limit`) in a `signoff run` made apart from
-`make signoff`. The figures of run `top_clock_source` above come from the
-build before it, which took the fourth pass past the same repair.
+and three ECO passes, and stopped in the fourth ECO pass on a
+segmentation fault of OpenROAD in the setup repair. Its cause:
+`repair_timing` switches to detailed-routing parasitics and an
+incremental global route whenever every net of the design has a wire,
+and no global route runs in an ECO session. Every ECO session now keeps
+the placement estimates that it sets (`flow/scripts/eco_estimates.tcl`,
+commit 1c49653). `make -j2 signoff` on that build (run
+`make_signoff_eco`, `runs/make_signoff_eco.rst`, stages up to the top's
+route kept by their unchanged inputs) then ran all five ECO passes, the
+clock pass and the top's finish stage, each pass's check passing. The
+lane gave SIGNOFF PASS (29 checks, the figures of run `lane_slew_limit`),
+and the top failed sign-off in electrical on 2 pins of one net at
+0.7502 ns against the 0.75 ns transition limit at ss (u_seg_store0/_294_/A,
+which the flow's extraction held at 0.7494 ns), so `make signoff` gives
+no sign-off of the top on main now and fails. Two rules for nets near
+the limit in the clock pass (commits c91552e and d31f7f9) left new slew
+misses in its routed result and were withdrawn (commit d616114). The
+figures of run `top_clock_source` above come from an earlier build.
 
 The figures of release 1.0 come from runs `lane_resize_pass` and
 `top_eco5_pass`, whole sign-offs with `--record` of both levels built by
@@ -189,6 +199,7 @@ main's.
 | Clock pass | after the last ECO pass (`eco_clock_source.tcl`, stage `top-eco6`): a feed cluster fed late beside an earlier feed moves onto a new buf_16 from that feed's output, a tap still late moves to the earliest feed within 600 um whose way clears the macros, the groups are balanced and timing and the input's slew misses repaired round the change; its first session failed its check on a rerouted trunk net (10 pins at 0.88 ns), the second passed, with taps 109 and 110 out of reach | routed: setup +0.068 ns at ss, hold +0.048 ns at ff, no slew miss; latest sink 5.565 ns, skew 0.716 ns flat (`runs/clock_tree_clock_source.txt`) | `top_clock_source` |
 | Top sign-off after the clock pass | whole run with `--record` at commit d8316d9: **SIGNOFF PASS**, 30 checks, on the top of run `top_clock_source` (clock budgets open, `signoff/pending`) | setup +0.068 ns, hold +0.048 ns, worst slew 0.7058 ns at ss, 339.2 mW | `top_clock_source` |
 | Whole `make signoff` | from an empty `build/` at commit 4618a39, two jobs: lane-views after lane-abstract, the tree-stage gate missed (earliest sink 4.900 ns, each lane's flop spread 0.319 ns) and routed past, global route 757 tracks of overflow, detailed route 25.8 minutes with 1 marker, three ECO passes that passed their checks; the fourth pass stopped three times on a segmentation fault of OpenROAD in its setup repair, so nothing after it ran | after passes 1 to 3: setup -0.436, +0.032 and +0.055 ns at ss, hold +0.065 to +0.100 ns at ff, 72, 19 and 17 slew misses (estimates); lane SIGNOFF PASS, 29 checks, apart from `make signoff` | `make_signoff_clean` |
+| `make signoff` after the fault | on the build of run `make_signoff_clean` at commit 1c49653 (ECO sessions on placement estimates), stages up to the top's route kept: five ECO passes and the clock pass passed their checks, the fourth on the input where it had stopped; the lane signed off; the top failed electrical on 2 pins by 0.2 ps; two clock-pass rules for nets near the limit (commits c91552e, d31f7f9) failed the pass's check and were withdrawn | after passes 1 to 5: setup -0.436, +0.032, +0.055, +0.042 and +0.035 ns at ss, hold +0.053 to +0.100 ns at ff, 72, 19, 17, 8 and 0 slew misses; clock pass +0.053 ns and +0.101 ns, none (estimates); lane SIGNOFF PASS, 29 checks; top electrical: u_seg_store0/_294_/A 0.7502 ns against 0.75 ns | `make_signoff_eco` |
 
 Each ECO pass extracts its routed result and fails where it is worse
 than its input (`flow/scripts/eco_check.tcl`): on run `top_columns_route`
@@ -213,6 +224,12 @@ Closed:
   comes from one of its make prerequisites and reruns it
   (`scripts/stage_deps.py` in `make ci`), so lane-views runs after
   lane-abstract in a serial make too.
+- The ECO passes' setup repair on a routed database: every ECO session
+  times the nets that it changes by placement estimates
+  (`flow/scripts/eco_estimates.tcl`), so OpenROAD's `repair_timing` no
+  longer starts an incremental global route there, which stopped the top's
+  fourth pass of run `make_signoff_clean` on a segmentation fault. On
+  that pass's input the same session ran through (run `make_signoff_eco`).
 - The RTL of both levels (`rtl/`), frozen at commit 24f8acb and changed
   since only in the binner's DROPPED count and the PLL enable (commits
   0ca4732 and ad57fc6), and the testbench (`tb/`), fourteen tests in
@@ -275,13 +292,14 @@ Closed:
 
 Open:
 
-- `make signoff` from an empty `build/`: the top's fourth ECO pass stops
-  on a segmentation fault of OpenROAD in its setup repair, on run
-  `make_signoff_clean`'s third pass result, so the fifth pass, the clock
-  pass, the top's finish stage, both sign-offs and the own checks of
-  `make signoff` were not reached (`runs/make_signoff_clean.rst`,
-  section 4). No way round it has been found that leaves the first three
-  passes as they ran.
+- `make signoff` on main: the top fails sign-off in electrical, on 2
+  pins of net u_seg_store0/_124_ at 0.7502 ns against 0.75 ns at ss,
+  which the flow's extraction reads at 0.7494 ns (run `make_signoff_eco`,
+  sections 2 and 3); sign-off extracts with via resistances of its own.
+  The top's DRC and the own checks that follow the sign-offs did not run
+  in that build. A rule for nets within 2% of the limit in the clock pass
+  has to hold the nets that feed the cells it resizes: sizing up the 28
+  drivers alone put one such net at 0.7526 ns.
 - The clock insertion budget (R11) and the skew budget: three designed
   attempts of release 1.0 (stock tree, planned lane tree, cloned lane
   gates) missed them; the best figures are in Table 1. Release 1.1's
